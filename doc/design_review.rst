@@ -1,0 +1,155 @@
+Ispica-MBS design review
+========================
+
+The plan was reviewed against the requirements for faults in normal operation, at its limits, in
+error cases and at mode changes, and against its timing, area and power budgets. Each row gives the
+failing case that showed the fault, its severity, the fix, and the test or run that covers it.
+Bench runs are named by their plusargs (for example ``test=switch``). Rows 1 to 12 come from the
+first review of the plan, rows 13 to 18 from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A close delimiter found in M and acted on by re-presenting the beat at I0 reaches its
+       first compare with the new bank seven cycles after entering I0, over the five-cycle limit.
+       A push is the same.
+     - high
+     - The decision is registered at the end of M. The bank loads in A from its own slice
+       (staging register for a push, prefetched grandparent for a pop) and the beat is replayed
+       into I1 in the same cycle, so it reaches C four cycles after I0.
+     - Assertion in ``match_resolver`` that every replay enters I1 in the flush cycle; bench runs
+       ``test=directed`` and ``test=switch`` with events in every lane
+   * - 2
+     - A push or pop in the last beat of a packet is followed by another flow's first beat. If
+       the new flow's banks load before the old beat reaches M, the pop acts on the new flow's
+       boundaries.
+     - high
+     - The switch starts only when the old flow's last pass has left M without a flush. A flush
+       re-runs the old flow first.
+     - Bench run ``test=switch`` (push, pop and a second delimiter in the last beat, then another
+       flow); assertion on the switch timing in ``ingress_stage``
+   * - 3
+     - With ``s_axis_tready`` reset synchronously from a reset asserted asynchronously, the
+       source retires a beat on the edge where the block enters reset, and the beat is lost.
+     - high
+     - Both resets are synchronized on assertion and release, and ``s_axis_tready``, the output
+       valids and ``reg_ack`` are gated by the same synchronized reset (see row 17).
+     - Bench runs ``test=reset_core``, ``test=reset_both``
+   * - 4
+     - At depth 4 a header declares a multipart and its boundary is written back at a flow
+       switch to level 4's entry, which is level 0's slot of the same group. Later pops reload
+       the fragment.
+     - high
+     - At depth 4 no boundary is collected and no staging register is written back. Level 4
+       has a stack entry of its own in slice A, because levels 2 and 4 use entries {flow, 1} and
+       {flow, 0}.
+     - Bench run ``test=switch`` (depth-4 multipart header split across packets with a switch,
+       then every level closed)
+   * - 5
+     - With one free descriptor entry, a parent delimiter that ends two parts, or an abort at
+       depth 4 that ends four, loses a descriptor when credit counts beats.
+     - high
+     - Credit counts descriptors. A pass writes at most one descriptor, and each extra
+       descriptor takes a pass of its own.
+     - Bench run ``test=backpressure`` (buffer held at 255, then a parent delimiter closing
+       three levels and an abort at depth 4)
+   * - 6
+     - ``s_axis_tready`` that counts only output credit lets the queue overflow when replays
+       and switch bubbles slow the issue rate.
+     - medium
+     - ``s_axis_tready`` also counts free queue entries against the beats that can still arrive.
+     - Assertions on queue and egress buffer overflow in every bench run, the workload
+       included
+   * - 7
+     - A nested header ends with CR LF CR LF and the body starts at once with ``--b2``. If the
+       replay masks the lanes of the header end from the prefix detector, the first delimiter is
+       lost.
+     - medium
+     - The start lane masks events, never the bytes seen by the prefix detector, whose carry
+       depends on bytes alone.
+     - Bench run ``test=directed`` (header end and delimiter in one beat and split across two)
+   * - 8
+     - A core reset during a register read clears the acknowledge and the held data while
+       ``reg_clk`` captures them.
+     - medium
+     - Held data has no reset. The core reset state crosses to ``reg_clk`` through a two-stage
+       synchronizer, and while it is set ``reg_ack`` stays 0 and the request stays pending.
+     - Bench run ``test=reset_core`` (``rst_n`` in each cycle of a transfer)
+   * - 9
+     - A valid flop behind a closed clock gate misses the synchronous reset, so
+       ``m_desc_tvalid`` stays 1 after reset.
+     - medium
+     - Valid and state flops stay on ungated clocks, or every gate's enable includes the reset.
+     - Bench run ``test=reset_core`` with both outputs stalled; four-state simulation after
+       reset
+   * - 10
+     - Below 16 lanes each beat takes two passes and throughput falls to 7.9 bytes per cycle.
+     - medium
+     - Below 16 lanes the ingress gains a byte aligner. Trial synthesis kept 16 lanes, so none
+       is built.
+     - Workload figure ``bytes_per_cycle``
+   * - 11
+     - The cell and area estimate leaves out scan flops, reset gating and the staging select.
+     - medium
+     - Reset only on valid and control flops, staging written in aligned chunks with byte
+       enables, and the outline recomputed from the first synthesis.
+     - Cell count of the first synthesis in the runs table
+   * - 12
+     - Stack macros have their pins on one 84 um edge, so a group cannot face south without
+       turning, and slice B does not fit its strip.
+     - medium
+     - Groups placed as MY/R0 pairs around shared pin channels, slice B as a column at the
+       junction.
+     - Global route with no overflow, congestion map and layout picture in runs/
+   * - 13
+     - Beat N-1 ends with CR LF CR and beat N starts with LF ``--x``. The header end in N
+       pushes, and the replay of N sees the carry of later beats, so the nested delimiter is
+       missed.
+     - high
+     - Every slice and the classifier keep the carry that the pass in M started from, and a
+       replay starts from it. The reloaded bank's carry is cleared and the prefix carry kept.
+     - Bench run ``test=directed`` (that split)
+   * - 14
+     - A beat that takes several passes writes the egress buffer once per pass on one credit,
+       and the buffer overflows when ``m_axis_tready`` is low.
+     - high
+     - The beat is written once, by the pass that finishes its lanes, with the tags captured by
+       its first pass.
+     - Bench run ``test=backpressure``; egress overflow assertion
+   * - 15
+     - A delimiter that starts in one beat and ends in a later one leaves its first bytes tagged
+       as content, and a decoder that trusts the tags takes them as data.
+     - medium
+     - Tags give the state at the beat's first byte and its message offset. The descriptor's
+       end offset, at the delimiter's first CR, is authoritative, so a decoder trims by offset.
+     - Bench runs compare tags and descriptors with the reference model
+   * - 16
+     - Outer boundary ``part1`` and inner ``part10``: the outer bank matches one byte earlier
+       and pops the inner multipart.
+     - medium
+     - A delimiter needs its tail (``--`` or CR LF) right after the boundary. Where both banks
+       match on one byte the current level wins.
+     - Bench run ``test=directed`` (prefix boundaries and equal boundaries)
+   * - 17
+     - ``rst_n`` asserted just before a ``clk`` edge forces ``m_axis_tvalid`` and
+       ``s_axis_tready`` low at once, inside the neighbours' setup window.
+     - medium
+     - Reset assertion is synchronized too. The port gating comes from the synchronized reset,
+       which is timed to the ports, and the minimum reset length includes its latency.
+     - Bench runs ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``; port timing in
+       sign-off
+   * - 18
+     - A flow dropped at a fifth level in mid-packet has no defined output: ``tlast`` may be
+       lost, and whether open parts get descriptors is open.
+     - medium
+     - The drop is defined in the interface: the rest of the packet passes with the dropped
+       tag and its ``tlast``, later packets are discarded until a message start, and the DROP
+       descriptor is the message's last.
+     - Bench run ``test=drop``

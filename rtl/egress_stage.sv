@@ -1,0 +1,112 @@
+// Egress buffer and m_axis output
+module egress_stage (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         egress_write,
+  input  logic [127:0] commit_data,
+  input  logic [15:0]  commit_keep,
+  input  logic         commit_last,
+  input  logic [6:0]   commit_flow,
+  input  logic [31:0]  egress_tags,
+  output logic [127:0] m_axis_tdata,
+  output logic [15:0]  m_axis_tkeep,
+  output logic         m_axis_tlast,
+  output logic [6:0]   m_axis_tid,
+  output logic [31:0]  m_axis_tuser,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         egress_release
+);
+
+  localparam int ENTRIES = 16;
+  localparam int WIDTH = 128 + 16 + 1 + 7 + 32;
+
+  logic             write_valid;
+  logic [WIDTH-1:0] write_beat;
+  logic [WIDTH-1:0] entry [ENTRIES];
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [4:0]       entry_count;
+  logic             entry_read;
+  logic             output_valid;
+  logic [WIDTH-1:0] output_beat;
+  logic             pop;
+
+  // Register the beat from the action stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= egress_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_write) begin
+      write_beat <= {egress_tags, commit_flow, commit_last, commit_keep, commit_data};
+    end
+  end
+
+  // Move the oldest entry into the output register when it is free
+  assign pop = output_valid & m_axis_tready;
+  assign entry_read = entry_count != 5'd0 && (!output_valid || m_axis_tready);
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      entry[write_pointer] <= write_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      entry_count <= '0;
+    end else begin
+      if (write_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (entry_read) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      entry_count <= entry_count + 5'(write_valid) - 5'(entry_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_valid <= 1'b0;
+      egress_release <= 1'b0;
+    end else begin
+      if (entry_read) begin
+        output_valid <= 1'b1;
+      end else if (pop) begin
+        output_valid <= 1'b0;
+      end
+      egress_release <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_read) begin
+      output_beat <= entry[read_pointer];
+    end
+  end
+
+  // Drive the east pins
+  assign m_axis_tdata = output_beat[127:0];
+  assign m_axis_tkeep = output_beat[143:128];
+  assign m_axis_tlast = output_beat[144];
+  assign m_axis_tid = output_beat[151:145];
+  assign m_axis_tuser = output_beat[183:152];
+  assign m_axis_tvalid = output_valid & ~rst;
+
+  // Check that credit keeps the buffer from overflowing
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid && !entry_read) begin
+      assert (entry_count < 5'(ENTRIES))
+        else $error("egress buffer overflow");
+    end
+  end
+
+endmodule
