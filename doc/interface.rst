@@ -152,8 +152,9 @@ names are matched without regard to case, at the start of a line, with no space 
 Only the first ``boundary=`` of a header section counts. The encoding and the multipart mark of a
 part are taken when its header section ends; a part whose header section never ends reports 0 for
 both, in its descriptor and in the tags. A boundary is invalid when it is empty,
-longer than ``MAX_BOUNDARY``, or quoted without a closing quote before the end of its line; an
-invalid boundary that is empty or too long counts in ``OVERSIZE``. A header line that is not
+longer than ``MAX_BOUNDARY``, or quoted without a closing quote before the end of its line.
+``OVERSIZE`` counts one at the end of the header section of a multipart part below depth 4 whose
+boundary is empty or too long. A header line that is not
 ended before the header section ends is still read up to the end of the section.
 
 At the end of a header section at depth *d* (the message itself at depth 0, a part at level *d*):

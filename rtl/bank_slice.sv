@@ -47,6 +47,7 @@ module bank_slice #(
 
   localparam int BYTES = 70;
   localparam int DIAGONALS = BYTES + LANES;
+  localparam int END_LANES = BYTES + 2;
   localparam logic [7:0] CR = 8'h0d;
   localparam logic [7:0] LF = 8'h0a;
   localparam logic [7:0] DASH = 8'h2d;
@@ -57,9 +58,12 @@ module bank_slice #(
   logic [BYTES-1:0][7:0]   staging_merged;
   logic [6:0]              staging_length_merged;
 
-  logic [6:0]              carry_bank;
+  // An open delimiter is kept as the lane of its last byte, counted from the next beat
+  logic                    carry_open;
+  logic [6:0]              carry_end;
   logic [2:0]              carry_prefix;
-  logic [6:0]              snapshot_bank;
+  logic                    snapshot_open;
+  logic [6:0]              snapshot_end;
   logic [2:0]              snapshot_prefix;
 
   // Start mask of a freshly loaded bank
@@ -94,6 +98,7 @@ module bank_slice #(
   logic                    pass_valid;
   logic [LANES-1:0][7:0]   pass_data;
   logic [4:0]              pass_count;
+  logic [LANES-1:0]        pass_lanes;
   logic [4:0]              pass_start;
   logic [4:0]              pass_mask;
   logic                    pass_clear;
@@ -111,6 +116,9 @@ module bank_slice #(
   always_ff @(posedge clk) begin
     pass_data <= issue_data;
     pass_count <= issue_count;
+    for (int t = 0; t < LANES; t++) begin
+      pass_lanes[t] <= t < int'(issue_count);
+    end
     pass_start <= issue_start;
     pass_clear <= issue_message & (issue_start == 5'd0) & (issue_pending == 2'd0);
     pass_restore <= issue_replay | (issue_pending != 2'd0);
@@ -130,9 +138,9 @@ module bank_slice #(
   logic [LANES-1:0]        is_cr;
   logic [LANES-1:0]        is_lf;
   logic [LANES-1:0]        is_dash;
-  logic [LANES-1:0]        lane_invalid;
   logic [LANES-1:0]        in_range;
   logic [LANES-1:0]        start_allowed;
+  logic [LANES-1:0]        end_allowed;
 
   assign bank_present = bank_length != 7'd0;
   assign pass_search = bank_present & ~pass_pending;
@@ -142,9 +150,12 @@ module bank_slice #(
       is_cr[t] = pass_data[t] == CR;
       is_lf[t] = pass_data[t] == LF;
       is_dash[t] = pass_data[t] == DASH;
-      lane_invalid[t] = t >= int'(pass_count);
-      in_range[t] = t >= int'(pass_start) && t < int'(pass_count);
-      start_allowed[t] = t >= int'(pass_mask) && t < int'(pass_count) && pass_search;
+      in_range[t] = t >= int'(pass_start) && pass_lanes[t];
+      start_allowed[t] = t >= int'(pass_mask) && pass_lanes[t] && pass_search;
+    end
+    end_allowed[0] = 1'b0;
+    for (int i = 1; i < LANES; i++) begin
+      end_allowed[i] = ((is_dash[i-1] & is_dash[i]) | (is_cr[i-1] & is_lf[i])) & in_range[i] & pass_search;
     end
   end
 
@@ -179,7 +190,7 @@ module bank_slice #(
     for (genvar t = 0; t < LANES; t++) begin : g_lane
       localparam int ROW = n - LANES + 1 + t;
       if (ROW >= 0 && ROW < BYTES) begin : g_cell
-        assign hit[t] = (bank[ROW] == pass_data[t]) | row_unused[ROW] | lane_invalid[t];
+        assign hit[t] = (bank[ROW] == pass_data[t]) | row_unused[ROW] | ~pass_lanes[t];
       end else begin : g_outside
         assign hit[t] = 1'b1;
       end
@@ -187,44 +198,56 @@ module bank_slice #(
     assign run[n] = &hit;
   end
 
-  // Find delimiter ends
-  logic [DIAGONALS-1:0]    run_at_length;
-  logic [LANES-1:0]        tail_end;
-  logic [LANES-1:0]        end_found;
-  logic [LANES-1:0]        carry_end;
-  logic [LANES-1:0]        inside_end;
-  logic [3:0]              end_after_length;
-  logic [3:0]              prefix_end;
-  logic                    lane0_close;
-  logic                    lane0_open;
-
-  assign run_at_length = run >> bank_length;
+  // Reorder the runs by end lane, where end lane e holds the diagonal that starts bank byte L+1-e in lane 0
+  logic [2*DIAGONALS-1:0]  run_reversed;
+  logic [END_LANES-1:0]    run_by_end;
+  logic [6:0]              length_complement;
 
   always_comb begin
-    tail_end[0] = 1'b0;
-    end_found[0] = 1'b0;
-    carry_end[0] = 1'b0;
-    for (int i = 1; i < LANES; i++) begin
-      tail_end[i] = (is_dash[i-1] & is_dash[i]) | (is_cr[i-1] & is_lf[i]);
-      end_found[i] = run_at_length[LANES-i] & tail_end[i] & in_range[i] & pass_search;
-      carry_end[i] = end_found[i] & (i <= int'(bank_length));
+    run_reversed = '1;
+    for (int n = 0; n < DIAGONALS; n++) begin
+      run_reversed[DIAGONALS-n] = run[n];
     end
   end
 
-  assign inside_end = end_found & ((start_inside << bank_length) << 1);
-  assign end_after_length = 4'((end_found >> bank_length) >> 1);
-  assign prefix_end = end_after_length & start_carried;
+  assign length_complement = 7'(BYTES) - bank_length;
+  assign run_by_end = END_LANES'(run_reversed >> length_complement);
+
+  // Find ends of open delimiters
+  logic [LANES-1:0]        carry_event;
+  logic                    lane0_close;
+  logic                    lane0_open;
+
+  always_comb begin
+    carry_event = run_by_end[LANES-1:0] & end_allowed;
+  end
+
   assign lane0_close = in_range[0] & is_dash[0] & pass_search;
   assign lane0_open = in_range[0] & is_lf[0] & pass_search;
 
-  // Find matches alive at the last lane
+  // Find delimiters that start in this beat, indexed by the lane of the first boundary byte
+  logic [LANES-1:0]        start_end_allowed;
+  logic [LANES-1:0]        start_close;
+  logic [LANES-1:0]        start_event;
+
+  assign start_end_allowed = (end_allowed >> bank_length) >> 1;
+  assign start_close = (is_dash >> bank_length) >> 1;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      start_event[j] = run[LANES-1-j] & start_end_allowed[j]
+                     & (j < 4 ? start_carried[j % 4] : start_inside[j]);
+    end
+  end
+
+  // Find delimiters still open at the last lane
   logic                    last_tail;
-  logic [BYTES:1]          carry_alive;
-  logic [LANES-1:0]        inside_alive;
+  logic [END_LANES-1:0]    carry_alive;
+  logic [LANES-1:0]        start_alive;
   logic                    free_alive;
-  logic [4:0]              free_bank;
+  logic [6:0]              free_end;
   logic [3:0]              prefix_alive;
-  int                      tail_offset;
+  logic [6:0]              end_base;
 
   always_comb begin
     last_tail = 1'b0;
@@ -235,31 +258,31 @@ module bank_slice #(
     end
   end
 
-  assign tail_offset = int'(bank_length) - int'(pass_count) + 1;
-
-  // Keep every carry alive in an event-only pass, so that it leaves with its own carry
+  // Keep every open delimiter in an event-only pass, so that the pass leaves its carry unchanged
   always_comb begin
-    for (int k = 1; k <= BYTES; k++) begin
-      carry_alive[k] = pass_pending
-                     | (run[k+LANES-1] & (k < tail_offset || (k == tail_offset && last_tail)));
+    for (int e = 0; e < END_LANES; e++) begin
+      carry_alive[e] = pass_pending
+                     | (run_by_end[e] & (e > int'(pass_count) || (e == int'(pass_count) && last_tail)));
     end
   end
 
+  assign end_base = bank_length + 7'd1 - 7'(pass_count);
+
   always_comb begin
     free_alive = 1'b0;
-    free_bank = 5'd0;
+    free_end = 7'd0;
     for (int j = 0; j < LANES; j++) begin
-      inside_alive[j] = run[LANES-1-j]
-                      & (int'(pass_count) - 1 - j < int'(bank_length)
-                         || (int'(pass_count) - 1 - j == int'(bank_length) && last_tail));
-      if (inside_alive[j] && start_inside[j]) begin
+      start_alive[j] = run[LANES-1-j]
+                     & (j + int'(bank_length) + 1 > int'(pass_count)
+                        || (j + int'(bank_length) + 1 == int'(pass_count) && last_tail));
+      if (j >= 4 && start_alive[j] && start_inside[j]) begin
         free_alive = 1'b1;
-        free_bank = free_bank | 5'(int'(pass_count) - j);
+        free_end = free_end | (end_base + 7'(j));
       end
     end
   end
 
-  assign prefix_alive = inside_alive[3:0] & start_carried;
+  assign prefix_alive = start_alive[3:0] & start_carried;
 
   // Prefix state at the last lane for each carried prefix state
   logic [3:0]              last_cr;
@@ -328,17 +351,18 @@ module bank_slice #(
   logic                    match_valid;
   logic                    match_clear;
   logic                    match_restore;
-  logic [4:0]              match_count;
+  logic [4:0]              match_shift;
   logic [6:0]              match_length;
-  logic [LANES-1:0]        match_inside_end;
-  logic [LANES-1:0]        match_carry_end;
+  logic [6:0]              match_end_base;
+  logic [LANES-1:0]        match_carry_event;
   logic                    match_lane0_close;
   logic                    match_lane0_open;
-  logic [3:0]              match_prefix_end;
   logic [LANES-1:0]        match_dash;
-  logic [BYTES:1]          match_carry_alive;
+  logic [LANES-1:0]        match_start_event;
+  logic [LANES-1:0]        match_start_close;
+  logic [END_LANES-1:0]    match_carry_alive;
   logic                    match_free_alive;
-  logic [4:0]              match_free_bank;
+  logic [6:0]              match_free_end;
   logic [3:0]              match_prefix_alive;
   logic [4:0][2:0]         match_prefix_next;
   logic [LANES-1:0][7:0]   match_data;
@@ -354,17 +378,18 @@ module bank_slice #(
   always_ff @(posedge clk) begin
     match_clear <= pass_clear;
     match_restore <= pass_restore;
-    match_count <= pass_pending ? 5'd0 : pass_count;
+    match_shift <= pass_pending ? 5'd0 : pass_count;
     match_length <= bank_length;
-    match_inside_end <= inside_end;
-    match_carry_end <= carry_end;
+    match_end_base <= end_base;
+    match_carry_event <= carry_event;
     match_lane0_close <= lane0_close;
     match_lane0_open <= lane0_open;
-    match_prefix_end <= prefix_end;
     match_dash <= is_dash;
+    match_start_event <= start_event;
+    match_start_close <= start_close;
     match_carry_alive <= carry_alive;
     match_free_alive <= free_alive;
-    match_free_bank <= free_bank;
+    match_free_end <= free_end;
     match_prefix_alive <= prefix_alive;
     match_prefix_next <= prefix_next;
     match_data <= pass_data;
@@ -372,7 +397,8 @@ module bank_slice #(
 
   // Select the carry of the pass in M
   logic                    match_live;
-  logic [6:0]              bank_in;
+  logic                    open_in;
+  logic [6:0]              end_in;
   logic [2:0]              prefix_in;
   logic [4:0]              prefix_hot;
 
@@ -381,13 +407,16 @@ module bank_slice #(
 
   always_comb begin
     if (match_clear) begin
-      bank_in = 7'd0;
+      open_in = 1'b0;
+      end_in = 7'd0;
       prefix_in = 3'd0;
     end else if (match_restore) begin
-      bank_in = snapshot_bank;
+      open_in = snapshot_open;
+      end_in = snapshot_end;
       prefix_in = snapshot_prefix;
     end else begin
-      bank_in = carry_bank;
+      open_in = carry_open;
+      end_in = carry_end;
       prefix_in = carry_prefix;
     end
     for (int p = 0; p <= 4; p++) begin
@@ -395,57 +424,79 @@ module bank_slice #(
     end
   end
 
-  // Join the carry to the delimiter ends
-  logic [LANES-1:0]        bank_hit;
-  logic [LANES-1:0]        event_lane;
-  logic [LANES-1:0]        first_event;
+  // An open delimiter ends before any delimiter that starts in the beat, and a carried prefix before a free start
+  logic [LANES-1:0]        carry_event_lane;
+  logic                    carry_fire;
+  logic                    carry_close;
+  logic                    prefix_fire;
+  logic [3:0]              prefix_lane;
+  logic                    prefix_close;
+  logic [LANES-1:4]        free_first;
+  logic                    free_fire;
+  logic [3:0]              free_lane;
+  logic                    free_close;
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      bank_hit[i] = int'(bank_in) == int'(match_length) + 1 - i;
-      event_lane[i] = match_inside_end[i] | (match_carry_end[i] & bank_hit[i]);
-      for (int j = 0; j < 4; j++) begin
-        if (i == j + int'(match_length) + 1) begin
-          event_lane[i] = event_lane[i] | (match_prefix_end[j] & prefix_hot[4-j]);
-        end
+    carry_event_lane = match_carry_event;
+    carry_event_lane[0] = prefix_hot[1] ? match_lane0_open : match_lane0_close;
+    carry_fire = open_in & (end_in[6:4] == 3'd0) & carry_event_lane[end_in[3:0]];
+    carry_close = match_dash[end_in[3:0]];
+
+    prefix_fire = 1'b0;
+    prefix_lane = 4'd0;
+    prefix_close = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (prefix_hot[4-j]) begin
+        prefix_fire = match_start_event[j];
+        prefix_lane = 4'(match_length + 7'(j) + 7'd1);
+        prefix_close = match_start_close[j];
       end
     end
-    event_lane[0] = bank_hit[0] & (prefix_hot[1] ? match_lane0_open : match_lane0_close);
+
+    free_lane = 4'd0;
+    free_close = 1'b0;
+    for (int j = 4; j < LANES; j++) begin
+      free_first[j] = match_start_event[j] & ~|(match_start_event[LANES-1:4] & (LANES-4)'((1 << (j - 4)) - 1));
+      free_lane = free_lane | (free_first[j] ? 4'(match_length + 7'(j) + 7'd1) : 4'd0);
+      free_close = free_close | (free_first[j] & match_start_close[j]);
+    end
+    free_fire = |match_start_event[LANES-1:4];
   end
 
-  // Pick the first delimiter
+  // Report the first delimiter
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      first_event[i] = event_lane[i] & ~|(event_lane & LANES'((1 << i) - 1));
+    win_valid = match_live & (carry_fire | prefix_fire | free_fire);
+    if (carry_fire) begin
+      win_lane = end_in[3:0];
+      win_close = carry_close;
+    end else if (prefix_fire) begin
+      win_lane = prefix_lane;
+      win_close = prefix_close;
+    end else begin
+      win_lane = free_lane;
+      win_close = free_close;
     end
-    win_lane = 4'd0;
-    for (int i = 0; i < LANES; i++) begin
-      win_lane = win_lane | (first_event[i] ? 4'(i) : 4'd0);
-    end
-    win_close = |(first_event & match_dash);
-    win_valid = match_live & |event_lane;
   end
 
   // Carry at the last lane
-  logic [127:0]            alive_by_bank;
+  logic [127:0]            alive_by_end;
   logic                    carry_continues;
-  logic [6:0]              bank_sum;
   logic                    prefix_continues;
-  logic [4:0]              prefix_bank;
-  logic [6:0]              bank_out;
+  logic [6:0]              prefix_end;
+  logic                    open_out;
+  logic [6:0]              end_out;
   logic [2:0]              prefix_out;
 
-  assign alive_by_bank = {{(127-BYTES){1'b0}}, match_carry_alive, 1'b0};
-  assign carry_continues = alive_by_bank[bank_in];
-  assign bank_sum = bank_in + 7'(match_count);
+  assign alive_by_end = 128'(match_carry_alive);
+  assign carry_continues = open_in & alive_by_end[end_in];
 
   always_comb begin
     prefix_continues = 1'b0;
-    prefix_bank = 5'd0;
+    prefix_end = 7'd0;
     for (int j = 0; j < 4; j++) begin
-      if (match_prefix_alive[j] && prefix_hot[4-j]) begin
-        prefix_continues = 1'b1;
-        prefix_bank = prefix_bank | (match_count - 5'(j));
+      if (prefix_hot[4-j]) begin
+        prefix_continues = match_prefix_alive[j];
+        prefix_end = match_end_base + 7'(j);
       end
     end
     prefix_out = 3'd0;
@@ -455,44 +506,49 @@ module bank_slice #(
   end
 
   always_comb begin
+    open_out = carry_continues | prefix_continues | match_free_alive;
     if (carry_continues) begin
-      bank_out = bank_sum;
+      end_out = end_in - 7'(match_shift);
     end else if (prefix_continues) begin
-      bank_out = 7'(prefix_bank);
-    end else if (match_free_alive) begin
-      bank_out = 7'(match_free_bank);
+      end_out = prefix_end;
     end else begin
-      bank_out = 7'd0;
+      end_out = match_free_end;
     end
   end
 
   // Carry and snapshot registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      carry_bank <= 7'd0;
+      carry_open <= 1'b0;
+      carry_end <= 7'd0;
       carry_prefix <= 3'd0;
-      snapshot_bank <= 7'd0;
+      snapshot_open <= 1'b0;
+      snapshot_end <= 7'd0;
       snapshot_prefix <= 3'd0;
     end else if (context_load) begin
-      carry_bank <= context_in[9:3];
+      carry_open <= context_in[10];
+      carry_end <= context_in[9:3];
       carry_prefix <= context_in[2:0];
-      snapshot_bank <= context_in[9:3];
+      snapshot_open <= context_in[10];
+      snapshot_end <= context_in[9:3];
       snapshot_prefix <= context_in[2:0];
     end else begin
       if (match_live) begin
-        carry_bank <= bank_out;
+        carry_open <= open_out;
+        carry_end <= end_out;
         carry_prefix <= prefix_out;
-        snapshot_bank <= bank_in;
+        snapshot_open <= open_in;
+        snapshot_end <= end_in;
         snapshot_prefix <= prefix_in;
       end
       if (fresh) begin
-        carry_bank <= 7'd0;
-        snapshot_bank <= 7'd0;
+        carry_open <= 1'b0;
+        snapshot_open <= 1'b0;
       end
     end
   end
 
-  assign context_out = {2'b00, carry_bank, carry_prefix};
+  assign context_out = {1'b0, carry_open, carry_end, carry_prefix};
 
   // Window of the pass in A
   logic [LANES-1:0][7:0]   apply_data;

@@ -1,5 +1,7 @@
 // Egress buffer and m_axis output
-module egress_stage (
+module egress_stage #(
+  parameter int ENTRIES = 16
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         egress_write,
@@ -18,15 +20,15 @@ module egress_stage (
   output logic         egress_release
 );
 
-  localparam int ENTRIES = 16;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int WIDTH = 128 + 16 + 1 + 7 + 32;
 
   logic             write_valid;
   logic [WIDTH-1:0] write_beat;
   logic [WIDTH-1:0] entry [ENTRIES];
-  logic [3:0]       write_pointer;
-  logic [3:0]       read_pointer;
-  logic [4:0]       entry_count;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   entry_count;
   logic             entry_read;
   logic             output_valid;
   logic [WIDTH-1:0] output_beat;
@@ -49,7 +51,7 @@ module egress_stage (
 
   // Move the oldest entry into the output register when it is free
   assign pop = output_valid & m_axis_tready;
-  assign entry_read = entry_count != 5'd0 && (!output_valid || m_axis_tready);
+  assign entry_read = entry_count != '0 && (!output_valid || m_axis_tready);
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
@@ -64,12 +66,12 @@ module egress_stage (
       entry_count <= '0;
     end else begin
       if (write_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : write_pointer + 1'b1;
       end
       if (entry_read) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : read_pointer + 1'b1;
       end
-      entry_count <= entry_count + 5'(write_valid) - 5'(entry_read);
+      entry_count <= entry_count + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(entry_read);
     end
   end
 
@@ -104,7 +106,7 @@ module egress_stage (
   // Check that credit keeps the buffer from overflowing
   always_ff @(posedge clk) begin
     if (!rst && write_valid && !entry_read) begin
-      assert (entry_count < 5'(ENTRIES))
+      assert (entry_count < (POINTER_BITS+1)'(ENTRIES))
         else $error("egress buffer overflow");
     end
   end

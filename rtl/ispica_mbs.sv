@@ -209,9 +209,13 @@ module ispica_mbs #(
   logic                 acknowledge_level;
   logic [31:0]          read_data_held;
 
+  // Egress buffer depth, which also sets the ingress credit
+  localparam int EGRESS_ENTRIES = 12;
+
   // Ingress
   ingress_stage #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .EGRESS_ENTRIES (EGRESS_ENTRIES)
   ) u_ingress (
     .clk                 (clk),
     .rst                 (rst),
@@ -548,7 +552,9 @@ module ispica_mbs #(
   );
 
   // Tagged data output
-  egress_stage u_egress (
+  egress_stage #(
+    .ENTRIES (EGRESS_ENTRIES)
+  ) u_egress (
     .clk            (clk),
     .rst            (rst),
     .egress_write   (egress_write),

@@ -16,7 +16,6 @@ module keyword_matcher #(
   logic [LANES-1:0]             beyond;
   logic [LANES-1:0][LENGTH-1:0] padded;
   logic [LANES-1:0]             full;
-  logic [LANES-1:0]             alive;
 
   // Treat lanes past the pass as matching for open alignments
   always_comb begin
@@ -48,7 +47,9 @@ module keyword_matcher #(
       assign full[i] = 1'b0;
     end
 
-    assign alive[i] = start_allowed[i] & !beyond[i] & (&loose) & (6'(count) < 6'(i + LENGTH));
+    // Mark the alignment still open at the end of the pass
+    // At most one is open, because the first keyword byte does not recur in the keyword.
+    assign open_start[i] = start_allowed[i] & !beyond[i] & (&loose) & (6'(count) < 6'(i + LENGTH));
   end
 
   // Place each full alignment at its last lane
@@ -58,10 +59,6 @@ module keyword_matcher #(
       hit[i + LENGTH - 1] = full[i];
     end
   end
-
-  // Report where the alignment left open at the end of the pass starts
-  // At most one alignment is open, because the first keyword byte does not recur in the keyword.
-  assign open_start = alive;
 
   // Continue an alignment carried in at lane 0
   for (genvar c = 1; c < LENGTH; c++) begin : gen_carried
