@@ -471,1454 +471,1498 @@ module ispica_mbs_tb;
     end
   end
 
-  function automatic longint unsigned counter_total(int index);
-    case (index)
-      0: return model.beats;
-      1: return model.messages;
-      2: return left_descriptors;
-      3: return model.drops;
-      default: return model.oversize;
-    endcase
-  endfunction
+  // Reset and register request levels that the procedures ask for
+  typedef struct packed {
+    logic        rst_n;
+    logic        reg_rst_n;
+    logic        reg_req;
+    logic        reg_we;
+    logic [7:0]  reg_addr;
+    logic [31:0] reg_wdata;
+  } pins_t;
 
-  function automatic snapshot_t snapshot();
-    snapshot_t s;
-    foreach (s.total[i]) s.total[i] = counter_total(i);
-    s.produced = model.produced;
-    s.left = left_descriptors;
-    s.core_resets = core_resets;
-    s.quiet = quiet;
-    return s;
-  endfunction
+  pins_t pins;
+  int    pin_updates_asked = 0;
+  int    pin_updates_done = 0;
 
-  // One four-phase transfer; done is 0 when a register reset abandoned it
-  task automatic reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output bit done,
-                              output snapshot_t at_request, output snapshot_t at_ack);
-    int waited = 0;
-    int started;
-    done = 0;
-    read_data = '0;
-    @(negedge reg_clk);
-    reg_busy = 1;
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    at_request = snapshot();
-    at_ack = at_request;
-    forever begin
+  // Copy the requested levels to the DUT. The procedures never write a DUT input themselves, because
+  // the logic behind a signal that only class code writes is not re-evaluated by Verilator.
+  initial forever begin
+    wait (pin_updates_done != pin_updates_asked);
+    pin_updates_done = pin_updates_asked;
+    {rst_n, reg_rst_n, reg_req, reg_we, reg_addr, reg_wdata} = pins;
+  end
+
+  // Tests and their steps are static methods, which Verilator builds once each. Module tasks
+  // would be inlined at every call, and a whole test then becomes one process too long to compile.
+  class procedures;
+    static function longint unsigned counter_total(int index);
+      case (index)
+        0: return model.beats;
+        1: return model.messages;
+        2: return left_descriptors;
+        3: return model.drops;
+        default: return model.oversize;
+      endcase
+    endfunction
+
+    static function snapshot_t snapshot();
+      snapshot_t s;
+      foreach (s.total[i]) s.total[i] = counter_total(i);
+      s.produced = model.produced;
+      s.left = left_descriptors;
+      s.core_resets = core_resets;
+      s.quiet = quiet;
+      return s;
+    endfunction
+
+    // One four-phase transfer; done is 0 when a register reset abandoned it
+    static task reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output bit done,
+                             output snapshot_t at_request, output snapshot_t at_ack);
+      int waited = 0;
+      int started;
+      done = 0;
+      read_data = '0;
       @(negedge reg_clk);
-      waited++;
-      if (reg_abandon) begin
-        wait (reg_phase == PHASE_RESET);
+      reg_busy = 1;
+      pins.reg_we = write;
+      pins.reg_addr = address;
+      pins.reg_wdata = data;
+      pins.reg_req = 1'b1;
+      at_request = snapshot();
+      at_ack = at_request;
+      update_pins();
+      forever begin
         @(negedge reg_clk);
-        reg_req = 1'b0;
-        reg_abandon = 0;
-        reg_busy = 0;
-        return;
-      end
-      if (reg_ack === 1'b1) break;
-      if (waited > 400) begin
-        fail($sformatf("no reg_ack within 400 reg_clk cycles for %s of address %h", write ? "a write" : "a read", address));
-        reg_req = 1'b0;
-        reg_busy = 0;
-        return;
-      end
-    end
-    read_data = reg_rdata;
-    at_ack = snapshot();
-    if ($isunknown(read_data)) fail($sformatf("reg_rdata is unknown (%h) for address %h", read_data, address));
-    if (write && read_data !== '0) fail($sformatf("reg_rdata is %h during a write acknowledge, expected 0", read_data));
-    @(negedge reg_clk);
-    reg_req = 1'b0;
-    started = waited;
-    forever begin
-      @(negedge reg_clk);
-      waited++;
-      if (reg_abandon) begin
-        reg_abandon = 0;
-        break;
-      end
-      if (reg_ack === 1'b0) break;
-      if (reg_rdata !== read_data) fail($sformatf("reg_rdata changed while reg_ack was high (address %h)", address));
-      if (waited - started > 400) begin
-        fail("reg_ack stayed high after the request fell");
-        break;
-      end
-    end
-    reg_busy = 0;
-    done = 1;
-    if (waited > transfer_cycles) transfer_cycles = waited;
-  endtask
-
-  // Read and compare with what the model knows
-  task automatic reg_read_check(input logic [7:0] address, output logic [31:0] value);
-    bit done;
-    snapshot_t at_request;
-    snapshot_t at_ack;
-    reg_transfer(0, address, '0, value, done, at_request, at_ack);
-    if (!done) return;
-    check_read(address, value, at_request, at_ack);
-  endtask
-
-  function automatic void check_read(logic [7:0] address, logic [31:0] value, snapshot_t at_request, snapshot_t at_ack);
-    bit exact = at_request.quiet && at_ack.quiet;
-    if (at_request.core_resets != at_ack.core_resets && address != ADDR_ID) return;
-    case (address)
-      ADDR_ID:
-        check(value === ID_VALUE, $sformatf("ID reads %h, expected %h", value, ID_VALUE));
-      ADDR_MAX_DEPTH:
-        check(value === model.max_depth, $sformatf("MAX_DEPTH reads %h, expected %0d", value, model.max_depth));
-      ADDR_MAX_BOUNDARY:
-        check(value === model.max_boundary, $sformatf("MAX_BOUNDARY reads %h, expected %0d", value, model.max_boundary));
-      ADDR_DESC_LEVEL: begin
-        longint unsigned high = at_ack.produced - at_request.left;
-        if (exact) check(value === at_ack.produced - at_ack.left,
-                         $sformatf("DESC_LEVEL reads %0d, expected %0d", value, at_ack.produced - at_ack.left));
-        else check(value <= high && value[31:9] == 0, $sformatf("DESC_LEVEL reads %0d, above the %0d descriptors waiting", value, high));
-      end
-      ADDR_BEATS, ADDR_MESSAGES, ADDR_DESCRIPTORS, ADDR_DROPS, ADDR_OVERSIZE: begin
-        int index = (address - ADDR_BEATS) / 4;
-        longint high = longint'(at_ack.total[index]) - longint'(clear_low[index]);
-        longint low = longint'(at_request.total[index]) - longint'(clear_high[index]);
-        if (!exact) low = index >= 3 ? 0 : low - 4;
-        if (low < 0) low = 0;
-        check(value >= low && value <= high,
-              low == high ? $sformatf("%s reads %0d, expected %0d", counter_name(index), value, high)
-                          : $sformatf("%s reads %0d, expected %0d to %0d", counter_name(index), value, low, high));
-      end
-      ADDR_REPLAYS: begin
-        check(value >= replays_floor, $sformatf("REPLAYS went back from %0d to %0d without a clear", replays_floor, value));
-        replays_floor = value;
-      end
-      default:
-        check(value === '0, $sformatf("unlisted address %h reads %h, expected 0", address, value));
-    endcase
-  endfunction
-
-  function automatic string counter_name(int index);
-    case (index)
-      0: return "BEATS";
-      1: return "MESSAGES";
-      2: return "DESCRIPTORS";
-      3: return "DROPS";
-      default: return "OVERSIZE";
-    endcase
-  endfunction
-
-  // Write and keep the model's limits and counter clears in step
-  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
-    bit done;
-    logic [31:0] value;
-    snapshot_t at_request;
-    snapshot_t at_ack;
-    reg_transfer(1, address, data, value, done, at_request, at_ack);
-    if (!done) return;
-    note_write(address, data, at_request, at_ack);
-  endtask
-
-  function automatic void note_write(logic [7:0] address, logic [31:0] data, snapshot_t at_request, snapshot_t at_ack);
-    if (at_request.core_resets != at_ack.core_resets) return;
-    case (address)
-      ADDR_MAX_DEPTH: if (data >= 1 && data <= 4) model.max_depth = data;
-      ADDR_MAX_BOUNDARY: if (data >= 1 && data <= 70) model.max_boundary = data;
-      ADDR_BEATS, ADDR_MESSAGES, ADDR_DESCRIPTORS, ADDR_DROPS, ADDR_OVERSIZE: begin
-        int index = (address - ADDR_BEATS) / 4;
-        clear_low[index] = at_request.total[index];
-        clear_high[index] = at_ack.total[index];
-      end
-      ADDR_REPLAYS: replays_floor = 0;
-      default: ;
-    endcase
-  endfunction
-
-  task automatic reg_expect(input logic [7:0] address, input logic [31:0] wanted, input string what);
-    logic [31:0] value;
-    bit done;
-    snapshot_t at_request;
-    snapshot_t at_ack;
-    reg_transfer(0, address, '0, value, done, at_request, at_ack);
-    if (done) check(value === wanted, $sformatf("%s: address %h reads %h, expected %h", what, address, value, wanted));
-    else fail($sformatf("%s: read of %h abandoned", what, address));
-  endtask
-
-  task automatic read_all_counters();
-    logic [31:0] value;
-    for (int address = ADDR_ID; address <= ADDR_REPLAYS; address += 4) reg_read_check(address, value);
-  endtask
-
-  // Traffic control
-  task automatic clocks(int count);
-    repeat (count) @(negedge clk);
-  endtask
-
-  task automatic send(beat_t beats[$]);
-    quiet = 0;
-    foreach (beats[i]) send_queue.push_back(beats[i]);
-  endtask
-
-  task automatic send_streams(flow_stream streams[$]);
-    beat_t beats[$];
-    interleave(streams, rng, beats);
-    send(beats);
-  endtask
-
-  task automatic wait_sent();
-    last_transfer_cycle = cycle;
-    while (send_queue.size() > 0 || presenting) begin
-      @(negedge clk);
-      stall_check("sending");
-    end
-  endtask
-
-  // Stop a run whose ports stopped moving
-  task automatic stall_check(string what);
-    if (cycle - last_transfer_cycle > 4000) begin
-      string text = $sformatf("no transfer on any port for 4000 cycles while %s: %0d beats waiting to be sent, %0d beats and %0d descriptors expected",
-                              what, send_queue.size() + presenting, expected_beats.size(), expected_descriptors.size());
-      fail(text);
-      $display("ERROR stall: %s", text);
-      report();
-    end
-  endtask
-
-  // Let every accepted beat leave; descriptors too when their port is not held
-  task automatic quiesce();
-    int saved_data = data_ready_percent;
-    wait_sent();
-    if (data_ready_percent == 0) data_ready_percent = 100;
-    last_transfer_cycle = cycle;
-    while (expected_beats.size() > 0 || (descriptor_ready_percent > 0 && expected_descriptors.size() > 0)) begin
-      @(negedge clk);
-      stall_check("draining");
-    end
-    clocks(120);
-    data_ready_percent = saved_data;
-    quiet = 1;
-  endtask
-
-  task automatic drain();
-    data_ready_percent = 100;
-    descriptor_ready_percent = 100;
-    gap_percent = 0;
-    quiesce();
-  endtask
-
-  task automatic core_reset_pulse(int length);
-    @(negedge clk);
-    #0.2 rst_n = 1'b0;
-    repeat (length) @(negedge clk);
-    #0.2 rst_n = 1'b1;
-  endtask
-
-  task automatic reg_reset_pulse(int length);
-    @(negedge reg_clk);
-    #0.5;
-    reg_abandon = reg_busy;
-    reg_rst_n = 1'b0;
-    repeat (length) @(negedge reg_clk);
-    #0.5 reg_rst_n = 1'b1;
-  endtask
-
-  task automatic wait_core_run();
-    while (core_phase != PHASE_RUN) @(negedge clk);
-  endtask
-
-  // Power-up: both resets from time 0
-  task automatic start(longint budget, int default_seed);
-    cycle_budget = budget;
-    if (!$value$plusargs("seed=%d", seed)) seed = default_seed;
-    rng = new(seed);
-    port_rng = new(seed + 7919);
-    $display("test %s seed %0d period %0.3f ns budget %0d cycles", test_name, seed, period_ns, budget);
-    repeat (24) @(negedge clk);
-    #0.2 reg_rst_n = 1'b1;
-    @(negedge clk);
-    #0.2 rst_n = 1'b1;
-    repeat (8) @(negedge reg_clk);
-    wait_core_run();
-    check(judging, "the core reset never took effect");
-    clocks(4);
-    quiet = 1;
-  endtask
-
-  // End of run: drain, compare the counters and the totals
-  task automatic finish(longint minimum_beats, longint minimum_descriptors);
-    logic [31:0] value;
-    drain();
-    check(expected_beats.size() == 0, $sformatf("%0d accepted beats never left on m_axis", expected_beats.size()));
-    check(expected_descriptors.size() == 0,
-          $sformatf("%0d descriptors never left on m_desc, first %s", expected_descriptors.size(),
-                    expected_descriptors.size() > 0 ? describe_descriptor(expected_descriptors[0]) : ""));
-    read_all_counters();
-    reg_read_check(ADDR_DESC_LEVEL, value);
-    clocks(50);
-    check(compared_beats >= minimum_beats,
-          $sformatf("only %0d beats compared, the test needs %0d", compared_beats, minimum_beats));
-    check(compared_descriptors >= minimum_descriptors,
-          $sformatf("only %0d descriptors compared, the test needs %0d", compared_descriptors, minimum_descriptors));
-    report();
-  endtask
-
-  task automatic report();
-    $display("summary: %0d beats in, %0d beats and %0d descriptors compared, %0d cycles, %0d core resets",
-             accepted_beats, compared_beats, compared_descriptors, cycle, core_resets);
-    $display("summary: descriptors DELIM %0d CLOSE %0d PARENT %0d ABORT %0d DROP %0d since the last core reset",
-             model.kind_count[KIND_DELIM], model.kind_count[KIND_CLOSE], model.kind_count[KIND_PARENT],
-             model.kind_count[KIND_ABORT], model.kind_count[KIND_DROP]);
-    if (errors > 0)
-      $display("summary: %0d errors, %0d in tags, %0d in beat data, %0d in descriptors", errors, tag_errors,
-               data_errors, descriptor_errors);
-    $display("FIGURE cycles %0d", cycle);
-    if (errors > 0) $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
-    else $display("BENCH PASS");
-    $finish;
-  endtask
-
-  // Messages with at most one level and short boundaries, which no limit change affects
-  function automatic mime_text simple_message();
-    mime_text text = new();
-    string boundary = random_boundary(rng, rng.range(1, 20));
-    int parts = rng.range(1, 3);
-    text.line({"Content-Type: multipart/mixed; boundary=\"", boundary, "\""});
-    text.crlf();
-    for (int part = 0; part < parts; part++) begin
-      if (part == 0) text.line({"--", boundary});
-      else text.open_delimiter(boundary);
-      if (rng.chance(50)) text.line("Content-Transfer-Encoding: base64");
-      text.crlf();
-      text.fill(rng.range(0, 90), rng);
-    end
-    text.close_delimiter(boundary);
-    return text;
-  endfunction
-
-  // Random traffic on a few flows; some messages are cut or aborted
-  function automatic void random_traffic(random_generator generator, int flows, int messages, int max_beats,
-                                          int partial_percent, ref beat_t beats[$]);
-    flow_stream streams[$];
-    int ids[$];
-    for (int i = 0; i < flows; i++) begin
-      int id;
-      do id = rng.range(0, 127); while (id inside {ids});
-      ids.push_back(id);
-      begin
-        flow_stream stream = new(id);
-        streams.push_back(stream);
-      end
-    end
-    for (int i = 0; i < messages; i++) begin
-      flow_stream stream = streams[rng.range(0, flows - 1)];
-      mime_text text = generator.message();
-      bytes_t data = text.data;
-      bit aborted = rng.chance(12);
-      int length = data.size();
-      if (aborted || rng.chance(10)) begin
-        length = generator.cut_point(text, aborted);
-        if (length < 0) begin
-          aborted = 0;
-          length = data.size();
+        waited++;
+        if (reg_abandon) begin
+          wait (reg_phase == PHASE_RESET);
+          @(negedge reg_clk);
+          pins.reg_req = 1'b0;
+          reg_abandon = 0;
+          reg_busy = 0;
+          update_pins();
+          return;
+        end
+        if (reg_ack === 1'b1) break;
+        if (waited > 400) begin
+          fail($sformatf("no reg_ack within 400 reg_clk cycles for %s of address %h", write ? "a write" : "a read", address));
+          pins.reg_req = 1'b0;
+          reg_busy = 0;
+          update_pins();
+          return;
         end
       end
-      while (data.size() > length) void'(data.pop_back());
-      if (rng.chance(4)) begin
-        bytes_t junk;
-        for (int j = 0; j < rng.range(1, 40); j++) junk.push_back(rng.range(32, 126));
-        stream.add_random(junk, 0, rng.chance(30), max_beats, partial_percent, rng);
+      read_data = reg_rdata;
+      at_ack = snapshot();
+      if ($isunknown(read_data)) fail($sformatf("reg_rdata is unknown (%h) for address %h", read_data, address));
+      if (write && read_data !== '0) fail($sformatf("reg_rdata is %h during a write acknowledge, expected 0", read_data));
+      @(negedge reg_clk);
+      pins.reg_req = 1'b0;
+      update_pins();
+      started = waited;
+      forever begin
+        @(negedge reg_clk);
+        waited++;
+        if (reg_abandon) begin
+          reg_abandon = 0;
+          break;
+        end
+        if (reg_ack === 1'b0) break;
+        if (reg_rdata !== read_data) fail($sformatf("reg_rdata changed while reg_ack was high (address %h)", address));
+        if (waited - started > 400) begin
+          fail("reg_ack stayed high after the request fell");
+          break;
+        end
       end
-      stream.add_random(data, 1, aborted, max_beats, partial_percent, rng);
-    end
-    interleave(streams, rng, beats);
-  endfunction
+      reg_busy = 0;
+      done = 1;
+      if (waited > transfer_cycles) transfer_cycles = waited;
+    endtask
 
-  // Register reads in parallel with traffic, checked against bounds
-  task automatic random_reads(int count);
-    logic [7:0] choices[$] = '{ADDR_ID, ADDR_MAX_DEPTH, ADDR_MAX_BOUNDARY, ADDR_DESC_LEVEL, ADDR_BEATS, ADDR_MESSAGES,
-                               ADDR_DESCRIPTORS, ADDR_DROPS, ADDR_OVERSIZE, ADDR_REPLAYS, 8'h28, 8'h40, 8'hFC};
-    logic [31:0] value;
-    for (int i = 0; i < count; i++) begin
-      reg_read_check(choices[rng.range(0, choices.size() - 1)], value);
-      repeat (rng.range(0, 10)) @(negedge reg_clk);
-    end
-  endtask
+    // Read and compare with what the model knows
+    static task reg_read_check(input logic [7:0] address, output logic [31:0] value);
+      bit done;
+      snapshot_t at_request;
+      snapshot_t at_ack;
+      reg_transfer(0, address, '0, value, done, at_request, at_ack);
+      if (!done) return;
+      check_read(address, value, at_request, at_ack);
+    endtask
 
-  // Sustained workload
-  task automatic test_workload();
-    int target = 12000;
-    workload_generator generator;
-    flow_stream streams[32];
-    beat_t beats[$];
-    real figure;
-    start(60000, 1);
-    void'($value$plusargs("beats=%d", target));
-    generator = new(rng);
-    foreach (streams[i]) streams[i] = new(4 * i);
-    while (beats.size() < target) begin
-      flow_stream stream = streams[rng.range(0, 31)];
-      if (stream.done()) begin
-        mime_text text = generator.message();
-        stream.add_packets(text.data, 1, 0, 64, 1460, rng);
-      end
-      stream.take_packet(beats);
-    end
-    $display("workload: %0d beats from 32 flows", beats.size());
-    progress_step = 2000;
-    data_ready_percent = 100;
-    descriptor_ready_percent = 100;
-    send(beats);
-    wait_sent();
-    figure = real'(accepted_bytes) / real'(last_accept_cycle - first_accept_cycle + 1);
-    $display("workload: %0d bytes in %0d cycles", accepted_bytes, last_accept_cycle - first_accept_cycle + 1);
-    $display("FIGURE bytes_per_cycle %0.3f", figure);
-    finish(target, target / 200);
-  endtask
+    static function void check_read(logic [7:0] address, logic [31:0] value, snapshot_t at_request, snapshot_t at_ack);
+      bit exact = at_request.quiet && at_ack.quiet;
+      if (at_request.core_resets != at_ack.core_resets && address != ADDR_ID) return;
+      case (address)
+        ADDR_ID:
+          check(value === ID_VALUE, $sformatf("ID reads %h, expected %h", value, ID_VALUE));
+        ADDR_MAX_DEPTH:
+          check(value === model.max_depth, $sformatf("MAX_DEPTH reads %h, expected %0d", value, model.max_depth));
+        ADDR_MAX_BOUNDARY:
+          check(value === model.max_boundary, $sformatf("MAX_BOUNDARY reads %h, expected %0d", value, model.max_boundary));
+        ADDR_DESC_LEVEL: begin
+          longint unsigned high = at_ack.produced - at_request.left;
+          if (exact) check(value === at_ack.produced - at_ack.left,
+                           $sformatf("DESC_LEVEL reads %0d, expected %0d", value, at_ack.produced - at_ack.left));
+          else check(value <= high && value[31:9] == 0, $sformatf("DESC_LEVEL reads %0d, above the %0d descriptors waiting", value, high));
+        end
+        ADDR_BEATS, ADDR_MESSAGES, ADDR_DESCRIPTORS, ADDR_DROPS, ADDR_OVERSIZE: begin
+          int index = (address - ADDR_BEATS) / 4;
+          longint high = longint'(at_ack.total[index]) - longint'(clear_low[index]);
+          longint low = longint'(at_request.total[index]) - longint'(clear_high[index]);
+          if (!exact) low = index >= 3 ? 0 : low - 4;
+          if (low < 0) low = 0;
+          check(value >= low && value <= high,
+                low == high ? $sformatf("%s reads %0d, expected %0d", counter_name(index), value, high)
+                            : $sformatf("%s reads %0d, expected %0d to %0d", counter_name(index), value, low, high));
+        end
+        ADDR_REPLAYS: begin
+          check(value >= replays_floor, $sformatf("REPLAYS went back from %0d to %0d without a clear", replays_floor, value));
+          replays_floor = value;
+        end
+        default:
+          check(value === '0, $sformatf("unlisted address %h reads %h, expected 0", address, value));
+      endcase
+    endfunction
 
-  // Directed delimiter, header and nesting cases
-  task automatic lane_sweep(int id, string boundary, bit quoted, int cut_mode);
-    mime_text text = new();
-    flow_stream stream = new(id);
-    flow_stream other = new(id ^ 64);
-    flow_stream streams[$];
-    int breaks[$];
-    int cuts[$];
-    int starts[$];
-    text.line({"Content-Type: multipart/mixed; boundary=", quoted ? {"\"", boundary, "\""} : boundary});
-    text.crlf();
-    text.add({"--", boundary});
-    text.crlf();
-    for (int part = 0; part < 18; part++) begin
-      text.crlf();
-      text.fill(part, rng);
-      starts.push_back(text.size());
-      text.open_delimiter(boundary);
-    end
-    text.crlf();
-    text.add("last");
-    starts.push_back(text.size());
-    text.close_delimiter(boundary);
-    foreach (starts[i]) begin
-      int length = boundary.len() + 6;
-      case (cut_mode)
-        1: cuts.push_back(starts[i] + (i % length) + 1);
-        2: breaks.push_back(starts[i] + (i % length) + 1);
+    static function string counter_name(int index);
+      case (index)
+        0: return "BEATS";
+        1: return "MESSAGES";
+        2: return "DESCRIPTORS";
+        3: return "DROPS";
+        default: return "OVERSIZE";
+      endcase
+    endfunction
+
+    // Write and keep the model's limits and counter clears in step
+    static task reg_write(input logic [7:0] address, input logic [31:0] data);
+      bit done;
+      logic [31:0] value;
+      snapshot_t at_request;
+      snapshot_t at_ack;
+      reg_transfer(1, address, data, value, done, at_request, at_ack);
+      if (!done) return;
+      note_write(address, data, at_request, at_ack);
+    endtask
+
+    static function void note_write(logic [7:0] address, logic [31:0] data, snapshot_t at_request, snapshot_t at_ack);
+      if (at_request.core_resets != at_ack.core_resets) return;
+      case (address)
+        ADDR_MAX_DEPTH: if (data >= 1 && data <= 4) model.max_depth = data;
+        ADDR_MAX_BOUNDARY: if (data >= 1 && data <= 70) model.max_boundary = data;
+        ADDR_BEATS, ADDR_MESSAGES, ADDR_DESCRIPTORS, ADDR_DROPS, ADDR_OVERSIZE: begin
+          int index = (address - ADDR_BEATS) / 4;
+          clear_low[index] = at_request.total[index];
+          clear_high[index] = at_ack.total[index];
+        end
+        ADDR_REPLAYS: replays_floor = 0;
         default: ;
       endcase
-    end
-    if (cut_mode == 0) stream.add_packets(text.data, 1, 0, 20, 90, rng);
-    else stream.add_cut(text.data, 1, 0, breaks, cuts, 1);
-    for (int i = 0; i < 6; i++) begin
-      mime_text filler = simple_message();
-      other.add_packets(filler.data, 1, 0, 16, 48, rng);
-    end
-    streams = '{stream, other};
-    send_streams(streams);
-  endtask
+    endfunction
 
-  task automatic send_text(int id, mime_text text, int breaks[$], int cuts[$], bit aborted);
-    flow_stream stream = new(id);
-    stream.add_cut(text.data, 1, aborted, breaks, cuts, 1);
-    send(stream.beats);
-  endtask
+    static task reg_expect(input logic [7:0] address, input logic [31:0] wanted, input string what);
+      logic [31:0] value;
+      bit done;
+      snapshot_t at_request;
+      snapshot_t at_ack;
+      reg_transfer(0, address, '0, value, done, at_request, at_ack);
+      if (done) check(value === wanted, $sformatf("%s: address %h reads %h, expected %h", what, address, value, wanted));
+      else fail($sformatf("%s: read of %h abandoned", what, address));
+    endtask
 
-  task automatic send_plain(int id, mime_text text);
-    int none[$];
-    send_text(id, text, none, none, 0);
-  endtask
+    static task read_all_counters();
+      logic [31:0] value;
+      for (int address = ADDR_ID; address <= ADDR_REPLAYS; address += 4) reg_read_check(address, value);
+    endtask
 
-  function automatic mime_text multipart_header(string boundary);
-    mime_text text = new();
-    text.line({"Content-Type: multipart/mixed; boundary=\"", boundary, "\""});
-    text.crlf();
-    return text;
-  endfunction
+    // Traffic control
+    static task clocks(int count);
+      repeat (count) @(negedge clk);
+    endtask
 
-  task automatic test_directed();
-    model_check self_check = new();
-    int none[$];
-    int breaks[$];
-    mime_text text;
-    string long_boundary;
-    start(40000, 2);
-    progress_step = 500;
+    static task send(beat_t beats[$]);
+      quiet = 0;
+      foreach (beats[i]) send_queue.push_back(beats[i]);
+    endtask
 
-    $display("directed: model self-check");
-    check(self_check.run() == 0, "the reference model fails its own hand-worked cases");
-
-    $display("directed: delimiters at every lane, boundaries of 1 and 70 bytes");
-    long_boundary = random_boundary(rng, 70);
-    lane_sweep(1, "q", 0, 0);
-    lane_sweep(2, "q", 1, 1);
-    lane_sweep(3, long_boundary, 1, 0);
-    lane_sweep(4, long_boundary, 0, 1);
-    lane_sweep(5, "Xy7", 0, 2);
-    lane_sweep(6, random_boundary(rng, 70), 1, 2);
-    quiesce();
-
-    $display("directed: encodings and header forms");
-    text = multipart_header("enc");
-    text.line("--enc");
-    text.line("Content-Transfer-Encoding: base64");
-    text.crlf();
-    text.fill(40, rng);
-    text.open_delimiter("enc");
-    text.line("content-transfer-encoding: QUOTED-PRINTABLE");
-    text.line("X-Other: base64");
-    text.crlf();
-    text.fill(33, rng);
-    text.open_delimiter("enc");
-    text.line("Content-Transfer-Encoding: 8bit");
-    text.crlf();
-    text.fill(20, rng);
-    text.open_delimiter("enc");
-    text.line("Content-Transfer-Encoding:");
-    text.line("\tbase64");
-    text.crlf();
-    text.fill(20, rng);
-    text.open_delimiter("enc");
-    text.line("Content-Transfer-Encoding : base64");
-    text.crlf();
-    text.fill(20, rng);
-    text.close_delimiter("enc");
-    send_plain(10, text);
-
-    // token, quoted, folded and rejected boundaries
-    text = new();
-    text.line("CONTENT-TYPE: MULTIPART/MIXED;BOUNDARY=tok;charset=x");
-    text.crlf();
-    text.line("--tok");
-    text.line("Content-Type: multipart/digest; boundary=\"q;uo ted\" x=1");
-    text.crlf();
-    text.line("--q;uo ted");
-    text.line("Content-Type: multipart/mixed; xboundary=no; boundary=yes");
-    text.crlf();
-    text.line("--no");
-    text.line("--yes");
-    text.crlf();
-    text.fill(30, rng);
-    text.add("\r\n--q;uo ted--\r\n--tok--");
-    send_plain(11, text);
-
-    text = new();
-    text.line("Content-Type: multipart/mixed; boundary=\"unterminated");
-    text.crlf();
-    text.line("--unterminated");
-    send_plain(12, text);
-    text = new();
-    text.line("Content-Type: multipart/mixed; boundary=;");
-    text.crlf();
-    text.line("--");
-    send_plain(13, text);
-    text = new();
-    text.line({"Content-Type: multipart/mixed; boundary=", random_boundary(rng, 71)});
-    text.crlf();
-    send_plain(14, text);
-    text = new();
-    text.line("Content-Type: text/plain");
-    text.line("X-Type: multipart/mixed; boundary=x");
-    text.crlf();
-    text.line("--x");
-    send_plain(15, text);
-    text = new();
-    text.line("Content-Type :multipart/mixed; boundary=x");
-    text.crlf();
-    text.line("--x");
-    send_plain(16, text);
-    quiesce();
-
-    $display("directed: nesting to four levels, parent delimiters, close delimiters");
-    text = multipart_header("L1");
-    text.line("--L1");
-    text.line("Content-Type: multipart/mixed; boundary=L2");
-    text.crlf();
-    text.add("preamble two");
-    text.open_delimiter("L2");
-    text.line("Content-Type: multipart/mixed;");
-    text.line(" boundary=\"L3\"");
-    text.crlf();
-    text.line("--L3");
-    text.line("Content-Type: multipart/alternative; boundary=L4");
-    text.crlf();
-    text.line("--L4");
-    text.line("Content-Transfer-Encoding: base64");
-    text.crlf();
-    text.fill(50, rng);
-    text.open_delimiter("L1");
-    text.add("deeper ancestor, so content");
-    text.open_delimiter("L4");
-    text.crlf();
-    text.fill(10, rng);
-    text.close_delimiter("L4");
-    text.add("epilogue four");
-    text.open_delimiter("L3");
-    text.line("Content-Type: multipart/mixed; boundary=L4b");
-    text.crlf();
-    text.line("--L4b");
-    text.crlf();
-    text.add("x");
-    text.open_delimiter("L3");
-    text.crlf();
-    text.add("y");
-    text.close_delimiter("L2");
-    text.add("epilogue two");
-    text.open_delimiter("L1");
-    text.crlf();
-    text.add("z");
-    text.close_delimiter("L1");
-    text.add("\r\nend");
-    send_plain(20, text);
-
-    // two delimiters in one beat, and a tail that starts the next delimiter
-    text = multipart_header("z");
-    text.line("--z");
-    text.crlf();
-    text.add("a\r\n--z\r\n\r\n\r\n--z\r\n--z\r\n--z--");
-    send_plain(21, text);
-
-    // part1 against part10
-    text = multipart_header("part1");
-    text.line("--part1");
-    text.line("Content-Type: multipart/mixed; boundary=part10");
-    text.crlf();
-    text.line("--part10");
-    text.crlf();
-    text.add("inner");
-    text.open_delimiter("part10");
-    text.crlf();
-    text.add("inner2");
-    text.open_delimiter("part1");
-    text.crlf();
-    text.add("outer");
-    text.close_delimiter("part1");
-    send_plain(22, text);
-    text = multipart_header("part10");
-    text.line("--part10");
-    text.line("Content-Type: multipart/mixed; boundary=part1");
-    text.crlf();
-    text.line("--part1");
-    text.crlf();
-    text.add("a");
-    text.open_delimiter("part10");
-    text.crlf();
-    text.add("b");
-    text.close_delimiter("part10");
-    send_plain(23, text);
-
-    // equal boundaries at two levels
-    text = multipart_header("same");
-    text.line("--same");
-    text.line("Content-Type: multipart/mixed; boundary=same");
-    text.crlf();
-    text.line("--same");
-    text.crlf();
-    text.add("inner");
-    text.close_delimiter("same");
-    text.add("epilogue");
-    text.open_delimiter("same");
-    text.crlf();
-    text.add("outer");
-    text.close_delimiter("same");
-    send_plain(24, text);
-
-    // transport padding is content
-    text = multipart_header("b");
-    text.line("--b");
-    text.crlf();
-    text.add("x\r\n--b \r\ny\r\n--b\t\r\nz\r\n--b-\r\n--bb\r\n--b--");
-    send_plain(25, text);
-    quiesce();
-
-    $display("directed: header end CR LF CR LF against beat and packet edges");
-    for (int split = -1; split <= 4; split++) begin
-      int cuts[$];
-      int header_end;
-      text = new();
-      text.line("Content-Type: multipart/mixed; boundary=x");
-      header_end = text.size() - 2;
-      text.crlf();
-      text.line("--x");
-      text.crlf();
-      text.add("body");
-      text.close_delimiter("x");
-      breaks.delete();
-      if (split >= 0) begin
-        breaks.push_back(header_end + split);
-        cuts.push_back(header_end + split);
-      end
-      send_text(30 + split, text, breaks, none, 0);
-      send_text(40 + split, text, none, cuts, 0);
-    end
-    quiesce();
-
-    $display("directed: delimiter across five beats and a flow switch");
-    begin
-      flow_stream long_stream = new(50);
-      flow_stream other = new(51);
-      flow_stream streams[$];
-      int cuts[$];
-      int delimiter_start;
-      long_boundary = random_boundary(rng, 70);
-      text = multipart_header(long_boundary);
-      text.line({"--", long_boundary});
-      text.crlf();
-      text.add("abc");
-      delimiter_start = text.size();
-      text.open_delimiter(long_boundary);
-      text.crlf();
-      text.add("def");
-      text.close_delimiter(long_boundary);
-      for (int i = 1; i <= 4; i++) cuts.push_back(delimiter_start + 1 + 18 * i);
-      long_stream.add_cut(text.data, 1, 0, none, cuts, 1);
-      for (int i = 0; i < 5; i++) begin
-        mime_text filler = simple_message();
-        other.add_packets(filler.data, 1, 0, 8, 40, rng);
-      end
-      streams = '{long_stream, other};
-      send_streams(streams);
-    end
-
-    $display("directed: message start mid-packet abandons open parts, idle flows");
-    begin
-      flow_stream stream = new(60);
-      flow_stream idle_stream = new(61);
-      flow_stream streams[$];
-      bytes_t junk;
-      text = multipart_header("m");
-      text.line("--m");
-      text.crlf();
-      text.add("open part");
-      stream.add_cut(text.data, 1, 0, none, none, 0);
-      text = multipart_header("n");
-      text.line("--n");
-      text.crlf();
-      text.add("second");
-      text.close_delimiter("n");
-      stream.add_cut(text.data, 1, 0, none, none, 1);
-      for (int i = 0; i < 40; i++) junk.push_back("-");
-      idle_stream.add(junk, 0, 0);
-      idle_stream.add(junk, 0, 1);
-      streams = '{stream, idle_stream};
-      send_streams(streams);
-    end
-
-    finish(300, 150);
-  endtask
-
-  // Fifth levels and MAX_DEPTH
-  function automatic mime_text nested_to(int depth, string prefix);
-    mime_text text = multipart_header({prefix, "1"});
-    for (int level = 1; level <= depth; level++) begin
-      text.line({"--", prefix, $sformatf("%0d", level)});
-      if (level < depth) begin
-        text.line({"Content-Type: multipart/mixed; boundary=", prefix, $sformatf("%0d", level + 1)});
-        text.crlf();
-      end
-    end
-    return text;
-  endfunction
-
-  task automatic test_drop();
-    int none[$];
-    mime_text text;
-    start(30000, 3);
-    progress_step = 500;
-
-    $display("drop: fifth level in mid-packet, later packets discarded until a message start");
-    begin
-      flow_stream dropping = new(70);
-      flow_stream others[$];
-      flow_stream streams[$];
-      int cuts[$];
-      text = nested_to(4, "d");
-      text.line("Content-Type: multipart/mixed; boundary=\"five\"");
-      text.crlf();
-      text.line("--five");
-      text.crlf();
-      text.fill(100, rng);
-      cuts.push_back(text.size() - 40);
-      dropping.add_cut(text.data, 1, 0, none, cuts, 1);
-      text = new();
-      text.fill(100, rng);
-      dropping.add_packets(text.data, 0, 0, 20, 40, rng);
-      dropping.add_packets(text.data, 0, 1, 30, 30, rng);
-      text = multipart_header("back");
-      text.line("--back");
-      text.crlf();
-      text.add("again");
-      text.close_delimiter("back");
-      dropping.add_packets(text.data, 1, 0, 30, 60, rng);
-      for (int i = 0; i < 3; i++) begin
-        flow_stream other = new(71 + i);
-        for (int j = 0; j < 4; j++) begin
-          mime_text filler = simple_message();
-          other.add_packets(filler.data, 1, 0, 16, 64, rng);
-        end
-        streams.push_back(other);
-      end
-      streams.push_back(dropping);
-      send_streams(streams);
-    end
-
-    // fifth level on the last byte of a packet
-    text = nested_to(4, "e");
-    text.line("Content-Type: multipart/mixed; boundary=f");
-    text.crlf();
-    begin
-      flow_stream stream = new(75);
-      mime_text more = new();
-      stream.add(text.data, 1, 0);
-      more.fill(50, rng);
-      stream.add(more.data, 0, 0);
-      send(stream.beats);
-    end
-
-    // message start inside the rest of the dropped packet
-    begin
-      flow_stream stream = new(76);
-      text = nested_to(4, "g");
-      text.line("Content-Type: multipart/mixed; boundary=h");
-      text.crlf();
-      text.fill(20, rng);
-      stream.add_cut(text.data, 1, 0, none, none, 0);
-      text = multipart_header("i");
-      text.line("--i");
-      text.crlf();
-      text.add("fresh");
-      text.close_delimiter("i");
-      stream.add_cut(text.data, 1, 0, none, none, 1);
-      send(stream.beats);
-    end
-
-    // depth 4 with a boundary that is too long: dropped, not oversize
-    text = nested_to(4, "j");
-    text.line({"Content-Type: multipart/mixed; boundary=", random_boundary(rng, 75)});
-    text.crlf();
-    text.add("x");
-    send_plain(77, text);
-    quiesce();
-
-    $display("drop: MAX_DEPTH 3, 2 and 1");
-    for (int limit = 3; limit >= 1; limit--) begin
-      reg_write(ADDR_MAX_DEPTH, limit);
-      reg_expect(ADDR_MAX_DEPTH, limit, "MAX_DEPTH after a write");
-      text = nested_to(limit, $sformatf("k%0d_", limit));
-      text.line("Content-Type: multipart/mixed; boundary=over");
-      text.crlf();
-      text.line("--over");
-      text.crlf();
-      text.fill(30, rng);
-      send_plain(80 + limit, text);
-      text = nested_to(limit, $sformatf("m%0d_", limit));
-      text.crlf();
-      text.add("leaf");
-      for (int level = limit; level >= 1; level--) text.close_delimiter($sformatf("m%0d_%0d", limit, level));
-      send_plain(84 + limit, text);
-      quiesce();
-    end
-    reg_write(ADDR_MAX_DEPTH, 4);
-    quiesce();
-    check(model.kind_count[KIND_DROP] == 7, $sformatf("the drop test made %0d DROP descriptors, expected 7", model.kind_count[KIND_DROP]));
-    check(model.passed_beats < model.beats, "no beat was discarded");
-    finish(100, 15);
-  endtask
-
-  // Aborts at every depth
-  task automatic test_abort();
-    mime_text text;
-    start(30000, 4);
-    progress_step = 500;
-    $display("abort: at depths 0 to 4");
-
-    // message header
-    text = new();
-    text.line("Content-Type: multipart/mixed;");
-    send_text_abort(90, text);
-
-    // preamble at depth 1
-    text = multipart_header("a1");
-    text.add("preamble");
-    send_text_abort(91, text);
-
-    // part header at depth 1
-    text = multipart_header("a1");
-    text.line("--a1");
-    text.line("Content-Transfer-Encoding: base64");
-    send_text_abort(92, text);
-
-    // body at depth 2
-    text = nested_to(2, "b");
-    text.line("Content-Transfer-Encoding: quoted-printable");
-    text.crlf();
-    text.fill(37, rng);
-    send_text_abort(93, text);
-
-    // epilogue at depth 3
-    text = nested_to(4, "c");
-    text.crlf();
-    text.add("leaf");
-    text.close_delimiter("c4");
-    text.add("epilogue");
-    send_text_abort(94, text);
-
-    // body at depth 4
-    for (int i = 0; i < 4; i++) begin
-      text = nested_to(4, $sformatf("d%0d_", i));
-      text.line("Content-Transfer-Encoding: base64");
-      text.crlf();
-      text.fill(5 + 13 * i, rng);
-      send_text_abort(95 + i, text);
-    end
-
-    // delimiter event in the aborted beat
-    text = nested_to(2, "e");
-    text.crlf();
-    while ((text.size() + 8) % 16 != 0) text.add("p");
-    text.add("\r\n--e2\r\n");
-    send_text_abort(100, text);
-
-    // start and abort on one beat, an idle flow, and beats after an abort
-    begin
-      flow_stream stream = new(101);
-      bytes_t data;
-      text = multipart_header("f");
-      text.line("--f");
-      while (text.size() > 16) void'(text.data.pop_front());
-      stream.add(text.data, 1, 1);
-      stream.add(text.data, 0, 1);
-      text = nested_to(3, "g");
-      text.crlf();
-      stream.add_cut(text.data, 1, 1, '{}, '{}, 0);
-      text = new();
-      text.fill(40, rng);
-      stream.add(text.data, 0, 0);
-      text = nested_to(1, "h");
-      text.crlf();
-      text.add("ok");
-      text.close_delimiter("h1");
-      stream.add(text.data, 1, 0);
-      send(stream.beats);
-    end
-    quiesce();
-    check(model.kind_count[KIND_ABORT] >= 22,
-          $sformatf("the abort test made %0d ABORT descriptors, expected 22 or more", model.kind_count[KIND_ABORT]));
-
-    $display("abort: random traffic with aborts");
-    begin
-      random_generator generator = new(rng);
+    static task send_streams(flow_stream streams[$]);
       beat_t beats[$];
-      random_traffic(generator, 6, 60, 6, 10, beats);
+      interleave(streams, rng, beats);
       send(beats);
-    end
-    finish(150, 40);
-  endtask
+    endtask
 
-  task automatic send_text_abort(int id, mime_text text);
-    int none[$];
-    send_text(id, text, none, none, 1);
-  endtask
+    static task wait_sent();
+      last_transfer_cycle = cycle;
+      while (send_queue.size() > 0 || presenting) begin
+        @(negedge clk);
+        stall_check("sending");
+      end
+    endtask
 
-  // Flow switches around events
-  task automatic test_switch();
-    start(30000, 5);
-    progress_step = 1000;
+    // Stop a run whose ports stopped moving
+    static task stall_check(string what);
+      if (cycle - last_transfer_cycle > 4000) begin
+        string text = $sformatf("no transfer on any port for 4000 cycles while %s: %0d beats waiting to be sent, %0d beats and %0d descriptors expected",
+                                what, send_queue.size() + presenting, expected_beats.size(), expected_descriptors.size());
+        fail(text);
+        $display("ERROR stall: %s", text);
+        report();
+      end
+    endtask
 
-    $display("switch: single-beat packets on flows A, B, A with events in last beats");
-    begin
-      flow_stream a = new(110);
-      flow_stream b = new(111);
+    // Let every accepted beat leave; descriptors too when their port is not held
+    static task quiesce();
+      int saved_data = data_ready_percent;
+      wait_sent();
+      if (data_ready_percent == 0) data_ready_percent = 100;
+      last_transfer_cycle = cycle;
+      while (expected_beats.size() > 0 || (descriptor_ready_percent > 0 && expected_descriptors.size() > 0)) begin
+        @(negedge clk);
+        stall_check("draining");
+      end
+      clocks(120);
+      data_ready_percent = saved_data;
+      quiet = 1;
+    endtask
+
+    static task drain();
+      data_ready_percent = 100;
+      descriptor_ready_percent = 100;
+      gap_percent = 0;
+      quiesce();
+    endtask
+
+    static task core_reset_pulse(int length);
+      @(negedge clk);
+      #0.2 set_core_reset(1'b0);
+      repeat (length) @(negedge clk);
+      #0.2 set_core_reset(1'b1);
+    endtask
+
+    static task reg_reset_pulse(int length);
+      @(negedge reg_clk);
+      #0.5;
+      reg_abandon = reg_busy;
+      set_port_reset(1'b0);
+      repeat (length) @(negedge reg_clk);
+      #0.5 set_port_reset(1'b1);
+    endtask
+
+    static task set_core_reset(logic level);
+      pins.rst_n = level;
+      update_pins();
+    endtask
+
+    static task set_port_reset(logic level);
+      pins.reg_rst_n = level;
+      update_pins();
+    endtask
+
+    // Hand the levels in pins to the module and wait until the DUT has them
+    static task update_pins();
+      int ticket;
+      pin_updates_asked++;
+      ticket = pin_updates_asked;
+      wait (pin_updates_done >= ticket);
+    endtask
+
+    static task wait_core_run();
+      while (core_phase != PHASE_RUN) @(negedge clk);
+    endtask
+
+    // Power-up: both resets from time 0
+    static task start(longint budget, int default_seed);
+      cycle_budget = budget;
+      if (!$value$plusargs("seed=%d", seed)) seed = default_seed;
+      rng = new(seed);
+      port_rng = new(seed + 7919);
+      $display("test %s seed %0d period %0.3f ns budget %0d cycles", test_name, seed, period_ns, budget);
+      repeat (24) @(negedge clk);
+      #0.2 set_port_reset(1'b1);
+      @(negedge clk);
+      #0.2 set_core_reset(1'b1);
+      repeat (8) @(negedge reg_clk);
+      wait_core_run();
+      check(judging, "the core reset never took effect");
+      clocks(4);
+      quiet = 1;
+    endtask
+
+    // End of run: drain, compare the counters and the totals
+    static task finish(longint minimum_beats, longint minimum_descriptors);
+      logic [31:0] value;
+      drain();
+      check(expected_beats.size() == 0, $sformatf("%0d accepted beats never left on m_axis", expected_beats.size()));
+      check(expected_descriptors.size() == 0,
+            $sformatf("%0d descriptors never left on m_desc, first %s", expected_descriptors.size(),
+                      expected_descriptors.size() > 0 ? describe_descriptor(expected_descriptors[0]) : ""));
+      read_all_counters();
+      reg_read_check(ADDR_DESC_LEVEL, value);
+      clocks(50);
+      check(compared_beats >= minimum_beats,
+            $sformatf("only %0d beats compared, the test needs %0d", compared_beats, minimum_beats));
+      check(compared_descriptors >= minimum_descriptors,
+            $sformatf("only %0d descriptors compared, the test needs %0d", compared_descriptors, minimum_descriptors));
+      report();
+    endtask
+
+    static task report();
+      $display("summary: %0d beats in, %0d beats and %0d descriptors compared, %0d cycles, %0d core resets",
+               accepted_beats, compared_beats, compared_descriptors, cycle, core_resets);
+      $display("summary: descriptors DELIM %0d CLOSE %0d PARENT %0d ABORT %0d DROP %0d since the last core reset",
+               model.kind_count[KIND_DELIM], model.kind_count[KIND_CLOSE], model.kind_count[KIND_PARENT],
+               model.kind_count[KIND_ABORT], model.kind_count[KIND_DROP]);
+      if (errors > 0)
+        $display("summary: %0d errors, %0d in tags, %0d in beat data, %0d in descriptors", errors, tag_errors,
+                 data_errors, descriptor_errors);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors > 0) $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+      else $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // Messages with at most one level and short boundaries, which no limit change affects
+    static function mime_text simple_message();
+      mime_text text = new();
+      string boundary = random_boundary(rng, rng.range(1, 20));
+      int parts = rng.range(1, 3);
+      text.line({"Content-Type: multipart/mixed; boundary=\"", boundary, "\""});
+      text.crlf();
+      for (int part = 0; part < parts; part++) begin
+        if (part == 0) text.line({"--", boundary});
+        else text.open_delimiter(boundary);
+        if (rng.chance(50)) text.line("Content-Transfer-Encoding: base64");
+        text.crlf();
+        text.fill(rng.range(0, 90), rng);
+      end
+      text.close_delimiter(boundary);
+      return text;
+    endfunction
+
+    // Random traffic on a few flows; some messages are cut or aborted
+    static function void random_traffic(random_generator generator, int flows, int messages, int max_beats,
+                                         int partial_percent, ref beat_t beats[$]);
+      flow_stream streams[$];
+      int ids[$];
+      for (int i = 0; i < flows; i++) begin
+        int id;
+        do id = rng.range(0, 127); while (id inside {ids});
+        ids.push_back(id);
+        begin
+          flow_stream stream = new(id);
+          streams.push_back(stream);
+        end
+      end
+      for (int i = 0; i < messages; i++) begin
+        flow_stream stream = streams[rng.range(0, flows - 1)];
+        mime_text text = generator.message();
+        bytes_t data = text.data;
+        bit aborted = rng.chance(12);
+        int length = data.size();
+        if (aborted || rng.chance(10)) begin
+          length = generator.cut_point(text, aborted);
+          if (length < 0) begin
+            aborted = 0;
+            length = data.size();
+          end
+        end
+        while (data.size() > length) void'(data.pop_back());
+        if (rng.chance(4)) begin
+          bytes_t junk;
+          for (int j = 0; j < rng.range(1, 40); j++) junk.push_back(rng.range(32, 126));
+          stream.add_random(junk, 0, rng.chance(30), max_beats, partial_percent, rng);
+        end
+        stream.add_random(data, 1, aborted, max_beats, partial_percent, rng);
+      end
+      interleave(streams, rng, beats);
+    endfunction
+
+    // Register reads in parallel with traffic, checked against bounds
+    static task random_reads(int count);
+      logic [7:0] choices[$] = '{ADDR_ID, ADDR_MAX_DEPTH, ADDR_MAX_BOUNDARY, ADDR_DESC_LEVEL, ADDR_BEATS, ADDR_MESSAGES,
+                                 ADDR_DESCRIPTORS, ADDR_DROPS, ADDR_OVERSIZE, ADDR_REPLAYS, 8'h28, 8'h40, 8'hFC};
+      logic [31:0] value;
+      for (int i = 0; i < count; i++) begin
+        reg_read_check(choices[rng.range(0, choices.size() - 1)], value);
+        repeat (rng.range(0, 10)) @(negedge reg_clk);
+      end
+    endtask
+
+    // Sustained workload
+    static task test_workload();
+      int target = 12000;
+      workload_generator generator;
+      flow_stream streams[32];
       beat_t beats[$];
+      real figure;
+      start(60000, 1);
+      void'($value$plusargs("beats=%d", target));
+      generator = new(rng);
+      foreach (streams[i]) streams[i] = new(4 * i);
+      while (beats.size() < target) begin
+        flow_stream stream = streams[rng.range(0, 31)];
+        if (stream.done()) begin
+          mime_text text = generator.message();
+          stream.add_packets(text.data, 1, 0, 64, 1460, rng);
+        end
+        stream.take_packet(beats);
+      end
+      $display("workload: %0d beats from 32 flows", beats.size());
+      progress_step = 2000;
+      data_ready_percent = 100;
+      descriptor_ready_percent = 100;
+      send(beats);
+      wait_sent();
+      figure = real'(accepted_bytes) / real'(last_accept_cycle - first_accept_cycle + 1);
+      $display("workload: %0d bytes in %0d cycles", accepted_bytes, last_accept_cycle - first_accept_cycle + 1);
+      $display("FIGURE bytes_per_cycle %0.3f", figure);
+      finish(target, target / 200);
+    endtask
+
+    // Directed delimiter, header and nesting cases
+    static task lane_sweep(int id, string boundary, bit quoted, int cut_mode);
+      mime_text text = new();
+      flow_stream stream = new(id);
+      flow_stream other = new(id ^ 64);
+      flow_stream streams[$];
+      int breaks[$];
+      int cuts[$];
+      int starts[$];
+      text.line({"Content-Type: multipart/mixed; boundary=", quoted ? {"\"", boundary, "\""} : boundary});
+      text.crlf();
+      text.add({"--", boundary});
+      text.crlf();
+      for (int part = 0; part < 18; part++) begin
+        text.crlf();
+        text.fill(part, rng);
+        starts.push_back(text.size());
+        text.open_delimiter(boundary);
+      end
+      text.crlf();
+      text.add("last");
+      starts.push_back(text.size());
+      text.close_delimiter(boundary);
+      foreach (starts[i]) begin
+        int length = boundary.len() + 6;
+        case (cut_mode)
+          1: cuts.push_back(starts[i] + (i % length) + 1);
+          2: breaks.push_back(starts[i] + (i % length) + 1);
+          default: ;
+        endcase
+      end
+      if (cut_mode == 0) stream.add_packets(text.data, 1, 0, 20, 90, rng);
+      else stream.add_cut(text.data, 1, 0, breaks, cuts, 1);
+      for (int i = 0; i < 6; i++) begin
+        mime_text filler = simple_message();
+        other.add_packets(filler.data, 1, 0, 16, 48, rng);
+      end
+      streams = '{stream, other};
+      send_streams(streams);
+    endtask
+
+    static task send_text(int id, mime_text text, int breaks[$], int cuts[$], bit aborted);
+      flow_stream stream = new(id);
+      stream.add_cut(text.data, 1, aborted, breaks, cuts, 1);
+      send(stream.beats);
+    endtask
+
+    static task send_plain(int id, mime_text text);
+      int none[$];
+      send_text(id, text, none, none, 0);
+    endtask
+
+    static function mime_text multipart_header(string boundary);
+      mime_text text = new();
+      text.line({"Content-Type: multipart/mixed; boundary=\"", boundary, "\""});
+      text.crlf();
+      return text;
+    endfunction
+
+    static task test_directed();
+      model_check self_check = new();
+      int none[$];
       int breaks[$];
       mime_text text;
-      text = multipart_header("s");
-      // push on the last byte of a beat
-      while ((text.size()) % 16 != 0) text.data.insert(20, "x");
-      text.line("--s");
-      text.line("Content-Type: multipart/mixed; boundary=t");
-      while ((text.size() + 2) % 16 != 0) text.data.insert(text.size() - 2, "y");
-      text.crlf();
-      text.line("--t");
-      text.crlf();
-      // pop on the last byte of a beat
-      while ((text.size() + 8) % 16 != 0) text.add("z");
-      text.close_delimiter("t");
-      text.add("e");
-      // two delimiters in one beat
-      while ((text.size() + 2) % 16 != 0) text.add("w");
-      text.add("\r\n--s\r\n\r\n\r\n--s\r\n\r\n");
-      text.close_delimiter("s");
-      for (int i = 16; i < text.size(); i += 16) breaks.push_back(i);
-      a.add_cut(text.data, 1, 0, '{}, breaks, 1);
-      b.add_cut(text.data, 1, 0, '{}, breaks, 1);
-      while (!a.done() || !b.done()) begin
-        a.take_packet(beats);
-        b.take_packet(beats);
-      end
-      send(beats);
-    end
+      string long_boundary;
+      start(40000, 2);
+      progress_step = 500;
 
-    $display("switch: depth-4 multipart header split across packets");
-    begin
-      flow_stream a = new(112);
-      flow_stream b = new(113);
-      beat_t beats[$];
-      mime_text text = nested_to(4, "u");
-      int cut;
-      text.add("Content-Type: multi");
-      cut = text.size();
-      text.line("part/mixed; boundary=v");
+      $display("directed: model self-check");
+      check(self_check.run() == 0, "the reference model fails its own hand-worked cases");
+
+      $display("directed: delimiters at every lane, boundaries of 1 and 70 bytes");
+      long_boundary = random_boundary(rng, 70);
+      lane_sweep(1, "q", 0, 0);
+      lane_sweep(2, "q", 1, 1);
+      lane_sweep(3, long_boundary, 1, 0);
+      lane_sweep(4, long_boundary, 0, 1);
+      lane_sweep(5, "Xy7", 0, 2);
+      lane_sweep(6, random_boundary(rng, 70), 1, 2);
+      quiesce();
+
+      $display("directed: encodings and header forms");
+      text = multipart_header("enc");
+      text.line("--enc");
+      text.line("Content-Transfer-Encoding: base64");
       text.crlf();
       text.fill(40, rng);
-      a.add_cut(text.data, 1, 0, '{}, '{cut}, 1);
-      text = simple_message();
-      b.add_cut(text.data, 1, 0, '{}, '{16}, 1);
-      a.take_packet(beats);
-      b.take_packet(beats);
-      a.take_packet(beats);
-      b.take_packet(beats);
-      send(beats);
-    end
+      text.open_delimiter("enc");
+      text.line("content-transfer-encoding: QUOTED-PRINTABLE");
+      text.line("X-Other: base64");
+      text.crlf();
+      text.fill(33, rng);
+      text.open_delimiter("enc");
+      text.line("Content-Transfer-Encoding: 8bit");
+      text.crlf();
+      text.fill(20, rng);
+      text.open_delimiter("enc");
+      text.line("Content-Transfer-Encoding:");
+      text.line("\tbase64");
+      text.crlf();
+      text.fill(20, rng);
+      text.open_delimiter("enc");
+      text.line("Content-Transfer-Encoding : base64");
+      text.crlf();
+      text.fill(20, rng);
+      text.close_delimiter("enc");
+      send_plain(10, text);
 
-    $display("switch: random traffic in single beats over 16 flows");
-    begin
-      random_generator generator = new(rng);
-      beat_t beats[$];
-      random_traffic(generator, 16, 80, 1, 20, beats);
-      send(beats);
-      beats.delete();
-      random_traffic(generator, 4, 40, 3, 5, beats);
-      send(beats);
-    end
-    finish(1500, 100);
-  endtask
+      // token, quoted, folded and rejected boundaries
+      text = new();
+      text.line("CONTENT-TYPE: MULTIPART/MIXED;BOUNDARY=tok;charset=x");
+      text.crlf();
+      text.line("--tok");
+      text.line("Content-Type: multipart/digest; boundary=\"q;uo ted\" x=1");
+      text.crlf();
+      text.line("--q;uo ted");
+      text.line("Content-Type: multipart/mixed; xboundary=no; boundary=yes");
+      text.crlf();
+      text.line("--no");
+      text.line("--yes");
+      text.crlf();
+      text.fill(30, rng);
+      text.add("\r\n--q;uo ted--\r\n--tok--");
+      send_plain(11, text);
 
-  // Stalled outputs and a full descriptor buffer
-  task automatic test_backpressure();
-    logic [31:0] value;
-    random_generator generator;
-    beat_t beats[$];
-    start(40000, 6);
-    progress_step = 1000;
-    generator = new(rng);
+      text = new();
+      text.line("Content-Type: multipart/mixed; boundary=\"unterminated");
+      text.crlf();
+      text.line("--unterminated");
+      send_plain(12, text);
+      text = new();
+      text.line("Content-Type: multipart/mixed; boundary=;");
+      text.crlf();
+      text.line("--");
+      send_plain(13, text);
+      text = new();
+      text.line({"Content-Type: multipart/mixed; boundary=", random_boundary(rng, 71)});
+      text.crlf();
+      send_plain(14, text);
+      text = new();
+      text.line("Content-Type: text/plain");
+      text.line("X-Type: multipart/mixed; boundary=x");
+      text.crlf();
+      text.line("--x");
+      send_plain(15, text);
+      text = new();
+      text.line("Content-Type :multipart/mixed; boundary=x");
+      text.crlf();
+      text.line("--x");
+      send_plain(16, text);
+      quiesce();
 
-    $display("backpressure: random m_axis_tready and m_desc_tready");
-    data_ready_percent = 50;
-    descriptor_ready_percent = 30;
-    gap_percent = 10;
-    random_traffic(generator, 8, 60, 8, 10, beats);
-    send(beats);
-    quiesce();
+      $display("directed: nesting to four levels, parent delimiters, close delimiters");
+      text = multipart_header("L1");
+      text.line("--L1");
+      text.line("Content-Type: multipart/mixed; boundary=L2");
+      text.crlf();
+      text.add("preamble two");
+      text.open_delimiter("L2");
+      text.line("Content-Type: multipart/mixed;");
+      text.line(" boundary=\"L3\"");
+      text.crlf();
+      text.line("--L3");
+      text.line("Content-Type: multipart/alternative; boundary=L4");
+      text.crlf();
+      text.line("--L4");
+      text.line("Content-Transfer-Encoding: base64");
+      text.crlf();
+      text.fill(50, rng);
+      text.open_delimiter("L1");
+      text.add("deeper ancestor, so content");
+      text.open_delimiter("L4");
+      text.crlf();
+      text.fill(10, rng);
+      text.close_delimiter("L4");
+      text.add("epilogue four");
+      text.open_delimiter("L3");
+      text.line("Content-Type: multipart/mixed; boundary=L4b");
+      text.crlf();
+      text.line("--L4b");
+      text.crlf();
+      text.add("x");
+      text.open_delimiter("L3");
+      text.crlf();
+      text.add("y");
+      text.close_delimiter("L2");
+      text.add("epilogue two");
+      text.open_delimiter("L1");
+      text.crlf();
+      text.add("z");
+      text.close_delimiter("L1");
+      text.add("\r\nend");
+      send_plain(20, text);
 
-    $display("backpressure: m_axis_tready low for 600 cycles");
-    data_ready_percent = 0;
-    descriptor_ready_percent = 100;
-    gap_percent = 0;
-    beats.delete();
-    random_traffic(generator, 4, 20, 8, 0, beats);
-    send(beats);
-    clocks(600);
-    data_ready_percent = 70;
-    quiesce();
+      // two delimiters in one beat, and a tail that starts the next delimiter
+      text = multipart_header("z");
+      text.line("--z");
+      text.crlf();
+      text.add("a\r\n--z\r\n\r\n\r\n--z\r\n--z\r\n--z--");
+      send_plain(21, text);
 
-    $display("backpressure: hold m_desc_tready until DESC_LEVEL reads 255");
-    descriptor_ready_percent = 0;
-    data_ready_percent = 100;
-    begin
-      mime_text deep_a = nested_to(4, "pa");
-      mime_text deep_b = nested_to(4, "pb");
-      mime_text closing = new();
-      mime_text aborting = new();
-      int waiting;
-      int none[$];
-      deep_a.line("Content-Transfer-Encoding: base64");
-      deep_a.crlf();
-      deep_a.add("open");
-      deep_b.crlf();
-      deep_b.add("open");
-      send_plain(120, deep_a);
-      send_plain(121, deep_b);
+      // part1 against part10
+      text = multipart_header("part1");
+      text.line("--part1");
+      text.line("Content-Type: multipart/mixed; boundary=part10");
+      text.crlf();
+      text.line("--part10");
+      text.crlf();
+      text.add("inner");
+      text.open_delimiter("part10");
+      text.crlf();
+      text.add("inner2");
+      text.open_delimiter("part1");
+      text.crlf();
+      text.add("outer");
+      text.close_delimiter("part1");
+      send_plain(22, text);
+      text = multipart_header("part10");
+      text.line("--part10");
+      text.line("Content-Type: multipart/mixed; boundary=part1");
+      text.crlf();
+      text.line("--part1");
+      text.crlf();
+      text.add("a");
+      text.open_delimiter("part10");
+      text.crlf();
+      text.add("b");
+      text.close_delimiter("part10");
+      send_plain(23, text);
 
-      // fill with DELIM descriptors in steps, checking the level at each
-      begin
-        flow_stream fill = new(122);
-        mime_text text = multipart_header("d");
-        text.line("--d");
-        fill.add(text.data, 1, 0);
-        send(fill.beats);
+      // equal boundaries at two levels
+      text = multipart_header("same");
+      text.line("--same");
+      text.line("Content-Type: multipart/mixed; boundary=same");
+      text.crlf();
+      text.line("--same");
+      text.crlf();
+      text.add("inner");
+      text.close_delimiter("same");
+      text.add("epilogue");
+      text.open_delimiter("same");
+      text.crlf();
+      text.add("outer");
+      text.close_delimiter("same");
+      send_plain(24, text);
+
+      // transport padding is content
+      text = multipart_header("b");
+      text.line("--b");
+      text.crlf();
+      text.add("x\r\n--b \r\ny\r\n--b\t\r\nz\r\n--b-\r\n--bb\r\n--b--");
+      send_plain(25, text);
+      quiesce();
+
+      $display("directed: header end CR LF CR LF against beat and packet edges");
+      for (int split = -1; split <= 4; split++) begin
+        int cuts[$];
+        int header_end;
+        text = new();
+        text.line("Content-Type: multipart/mixed; boundary=x");
+        header_end = text.size() - 2;
+        text.crlf();
+        text.line("--x");
+        text.crlf();
+        text.add("body");
+        text.close_delimiter("x");
+        breaks.delete();
+        if (split >= 0) begin
+          breaks.push_back(header_end + split);
+          cuts.push_back(header_end + split);
+        end
+        send_text(30 + split, text, breaks, none, 0);
+        send_text(40 + split, text, none, cuts, 0);
       end
       quiesce();
-      waiting = model.produced - left_descriptors;
-      while (waiting < 255) begin
-        int step = 255 - waiting > 60 ? 60 : 255 - waiting;
-        mime_text text = new();
-        flow_stream fill = new(122);
-        for (int i = 0; i < step; i++) text.open_delimiter("d");
-        fill.add(text.data, 0, 0);
-        send(fill.beats);
+
+      $display("directed: delimiter across five beats and a flow switch");
+      begin
+        flow_stream long_stream = new(50);
+        flow_stream other = new(51);
+        flow_stream streams[$];
+        int cuts[$];
+        int delimiter_start;
+        long_boundary = random_boundary(rng, 70);
+        text = multipart_header(long_boundary);
+        text.line({"--", long_boundary});
+        text.crlf();
+        text.add("abc");
+        delimiter_start = text.size();
+        text.open_delimiter(long_boundary);
+        text.crlf();
+        text.add("def");
+        text.close_delimiter(long_boundary);
+        for (int i = 1; i <= 4; i++) cuts.push_back(delimiter_start + 1 + 18 * i);
+        long_stream.add_cut(text.data, 1, 0, none, cuts, 1);
+        for (int i = 0; i < 5; i++) begin
+          mime_text filler = simple_message();
+          other.add_packets(filler.data, 1, 0, 8, 40, rng);
+        end
+        streams = '{long_stream, other};
+        send_streams(streams);
+      end
+
+      $display("directed: message start mid-packet abandons open parts, idle flows");
+      begin
+        flow_stream stream = new(60);
+        flow_stream idle_stream = new(61);
+        flow_stream streams[$];
+        bytes_t junk;
+        text = multipart_header("m");
+        text.line("--m");
+        text.crlf();
+        text.add("open part");
+        stream.add_cut(text.data, 1, 0, none, none, 0);
+        text = multipart_header("n");
+        text.line("--n");
+        text.crlf();
+        text.add("second");
+        text.close_delimiter("n");
+        stream.add_cut(text.data, 1, 0, none, none, 1);
+        for (int i = 0; i < 40; i++) junk.push_back("-");
+        idle_stream.add(junk, 0, 0);
+        idle_stream.add(junk, 0, 1);
+        streams = '{stream, idle_stream};
+        send_streams(streams);
+      end
+
+      finish(300, 150);
+    endtask
+
+    // Fifth levels and MAX_DEPTH
+    static function mime_text nested_to(int depth, string prefix);
+      mime_text text = multipart_header({prefix, "1"});
+      for (int level = 1; level <= depth; level++) begin
+        text.line({"--", prefix, $sformatf("%0d", level)});
+        if (level < depth) begin
+          text.line({"Content-Type: multipart/mixed; boundary=", prefix, $sformatf("%0d", level + 1)});
+          text.crlf();
+        end
+      end
+      return text;
+    endfunction
+
+    static task test_drop();
+      int none[$];
+      mime_text text;
+      start(30000, 3);
+      progress_step = 500;
+
+      $display("drop: fifth level in mid-packet, later packets discarded until a message start");
+      begin
+        flow_stream dropping = new(70);
+        flow_stream others[$];
+        flow_stream streams[$];
+        int cuts[$];
+        text = nested_to(4, "d");
+        text.line("Content-Type: multipart/mixed; boundary=\"five\"");
+        text.crlf();
+        text.line("--five");
+        text.crlf();
+        text.fill(100, rng);
+        cuts.push_back(text.size() - 40);
+        dropping.add_cut(text.data, 1, 0, none, cuts, 1);
+        text = new();
+        text.fill(100, rng);
+        dropping.add_packets(text.data, 0, 0, 20, 40, rng);
+        dropping.add_packets(text.data, 0, 1, 30, 30, rng);
+        text = multipart_header("back");
+        text.line("--back");
+        text.crlf();
+        text.add("again");
+        text.close_delimiter("back");
+        dropping.add_packets(text.data, 1, 0, 30, 60, rng);
+        for (int i = 0; i < 3; i++) begin
+          flow_stream other = new(71 + i);
+          for (int j = 0; j < 4; j++) begin
+            mime_text filler = simple_message();
+            other.add_packets(filler.data, 1, 0, 16, 64, rng);
+          end
+          streams.push_back(other);
+        end
+        streams.push_back(dropping);
+        send_streams(streams);
+      end
+
+      // fifth level on the last byte of a packet
+      text = nested_to(4, "e");
+      text.line("Content-Type: multipart/mixed; boundary=f");
+      text.crlf();
+      begin
+        flow_stream stream = new(75);
+        mime_text more = new();
+        stream.add(text.data, 1, 0);
+        more.fill(50, rng);
+        stream.add(more.data, 0, 0);
+        send(stream.beats);
+      end
+
+      // message start inside the rest of the dropped packet
+      begin
+        flow_stream stream = new(76);
+        text = nested_to(4, "g");
+        text.line("Content-Type: multipart/mixed; boundary=h");
+        text.crlf();
+        text.fill(20, rng);
+        stream.add_cut(text.data, 1, 0, none, none, 0);
+        text = multipart_header("i");
+        text.line("--i");
+        text.crlf();
+        text.add("fresh");
+        text.close_delimiter("i");
+        stream.add_cut(text.data, 1, 0, none, none, 1);
+        send(stream.beats);
+      end
+
+      // depth 4 with a boundary that is too long: dropped, not oversize
+      text = nested_to(4, "j");
+      text.line({"Content-Type: multipart/mixed; boundary=", random_boundary(rng, 75)});
+      text.crlf();
+      text.add("x");
+      send_plain(77, text);
+      quiesce();
+
+      $display("drop: MAX_DEPTH 3, 2 and 1");
+      for (int limit = 3; limit >= 1; limit--) begin
+        reg_write(ADDR_MAX_DEPTH, limit);
+        reg_expect(ADDR_MAX_DEPTH, limit, "MAX_DEPTH after a write");
+        text = nested_to(limit, $sformatf("k%0d_", limit));
+        text.line("Content-Type: multipart/mixed; boundary=over");
+        text.crlf();
+        text.line("--over");
+        text.crlf();
+        text.fill(30, rng);
+        send_plain(80 + limit, text);
+        text = nested_to(limit, $sformatf("m%0d_", limit));
+        text.crlf();
+        text.add("leaf");
+        for (int level = limit; level >= 1; level--) text.close_delimiter($sformatf("m%0d_%0d", limit, level));
+        send_plain(84 + limit, text);
+        quiesce();
+      end
+      reg_write(ADDR_MAX_DEPTH, 4);
+      quiesce();
+      check(model.kind_count[KIND_DROP] == 7, $sformatf("the drop test made %0d DROP descriptors, expected 7", model.kind_count[KIND_DROP]));
+      check(model.passed_beats < model.beats, "no beat was discarded");
+      finish(100, 15);
+    endtask
+
+    // Aborts at every depth
+    static task test_abort();
+      mime_text text;
+      start(30000, 4);
+      progress_step = 500;
+      $display("abort: at depths 0 to 4");
+
+      // message header
+      text = new();
+      text.line("Content-Type: multipart/mixed;");
+      send_text_abort(90, text);
+
+      // preamble at depth 1
+      text = multipart_header("a1");
+      text.add("preamble");
+      send_text_abort(91, text);
+
+      // part header at depth 1
+      text = multipart_header("a1");
+      text.line("--a1");
+      text.line("Content-Transfer-Encoding: base64");
+      send_text_abort(92, text);
+
+      // body at depth 2
+      text = nested_to(2, "b");
+      text.line("Content-Transfer-Encoding: quoted-printable");
+      text.crlf();
+      text.fill(37, rng);
+      send_text_abort(93, text);
+
+      // epilogue at depth 3
+      text = nested_to(4, "c");
+      text.crlf();
+      text.add("leaf");
+      text.close_delimiter("c4");
+      text.add("epilogue");
+      send_text_abort(94, text);
+
+      // body at depth 4
+      for (int i = 0; i < 4; i++) begin
+        text = nested_to(4, $sformatf("d%0d_", i));
+        text.line("Content-Transfer-Encoding: base64");
+        text.crlf();
+        text.fill(5 + 13 * i, rng);
+        send_text_abort(95 + i, text);
+      end
+
+      // delimiter event in the aborted beat
+      text = nested_to(2, "e");
+      text.crlf();
+      while ((text.size() + 8) % 16 != 0) text.add("p");
+      text.add("\r\n--e2\r\n");
+      send_text_abort(100, text);
+
+      // start and abort on one beat, an idle flow, and beats after an abort
+      begin
+        flow_stream stream = new(101);
+        bytes_t data;
+        text = multipart_header("f");
+        text.line("--f");
+        while (text.size() > 16) void'(text.data.pop_front());
+        stream.add(text.data, 1, 1);
+        stream.add(text.data, 0, 1);
+        text = nested_to(3, "g");
+        text.crlf();
+        stream.add_cut(text.data, 1, 1, '{}, '{}, 0);
+        text = new();
+        text.fill(40, rng);
+        stream.add(text.data, 0, 0);
+        text = nested_to(1, "h");
+        text.crlf();
+        text.add("ok");
+        text.close_delimiter("h1");
+        stream.add(text.data, 1, 0);
+        send(stream.beats);
+      end
+      quiesce();
+      check(model.kind_count[KIND_ABORT] >= 22,
+            $sformatf("the abort test made %0d ABORT descriptors, expected 22 or more", model.kind_count[KIND_ABORT]));
+
+      $display("abort: random traffic with aborts");
+      begin
+        random_generator generator = new(rng);
+        beat_t beats[$];
+        random_traffic(generator, 6, 60, 6, 10, beats);
+        send(beats);
+      end
+      finish(150, 40);
+    endtask
+
+    static task send_text_abort(int id, mime_text text);
+      int none[$];
+      send_text(id, text, none, none, 1);
+    endtask
+
+    // Flow switches around events
+    static task test_switch();
+      start(30000, 5);
+      progress_step = 1000;
+
+      $display("switch: single-beat packets on flows A, B, A with events in last beats");
+      begin
+        flow_stream a = new(110);
+        flow_stream b = new(111);
+        beat_t beats[$];
+        int breaks[$];
+        mime_text text;
+        text = multipart_header("s");
+        // push on the last byte of a beat
+        while ((text.size()) % 16 != 0) text.data.insert(20, "x");
+        text.line("--s");
+        text.line("Content-Type: multipart/mixed; boundary=t");
+        while ((text.size() + 2) % 16 != 0) text.data.insert(text.size() - 2, "y");
+        text.crlf();
+        text.line("--t");
+        text.crlf();
+        // pop on the last byte of a beat
+        while ((text.size() + 8) % 16 != 0) text.add("z");
+        text.close_delimiter("t");
+        text.add("e");
+        // two delimiters in one beat
+        while ((text.size() + 2) % 16 != 0) text.add("w");
+        text.add("\r\n--s\r\n\r\n\r\n--s\r\n\r\n");
+        text.close_delimiter("s");
+        for (int i = 16; i < text.size(); i += 16) breaks.push_back(i);
+        a.add_cut(text.data, 1, 0, '{}, breaks, 1);
+        b.add_cut(text.data, 1, 0, '{}, breaks, 1);
+        while (!a.done() || !b.done()) begin
+          a.take_packet(beats);
+          b.take_packet(beats);
+        end
+        send(beats);
+      end
+
+      $display("switch: depth-4 multipart header split across packets");
+      begin
+        flow_stream a = new(112);
+        flow_stream b = new(113);
+        beat_t beats[$];
+        mime_text text = nested_to(4, "u");
+        int cut;
+        text.add("Content-Type: multi");
+        cut = text.size();
+        text.line("part/mixed; boundary=v");
+        text.crlf();
+        text.fill(40, rng);
+        a.add_cut(text.data, 1, 0, '{}, '{cut}, 1);
+        text = simple_message();
+        b.add_cut(text.data, 1, 0, '{}, '{16}, 1);
+        a.take_packet(beats);
+        b.take_packet(beats);
+        a.take_packet(beats);
+        b.take_packet(beats);
+        send(beats);
+      end
+
+      $display("switch: random traffic in single beats over 16 flows");
+      begin
+        random_generator generator = new(rng);
+        beat_t beats[$];
+        random_traffic(generator, 16, 80, 1, 20, beats);
+        send(beats);
+        beats.delete();
+        random_traffic(generator, 4, 40, 3, 5, beats);
+        send(beats);
+      end
+      finish(1500, 100);
+    endtask
+
+    // Stalled outputs and a full descriptor buffer
+    static task test_backpressure();
+      logic [31:0] value;
+      random_generator generator;
+      beat_t beats[$];
+      start(40000, 6);
+      progress_step = 1000;
+      generator = new(rng);
+
+      $display("backpressure: random m_axis_tready and m_desc_tready");
+      data_ready_percent = 50;
+      descriptor_ready_percent = 30;
+      gap_percent = 10;
+      random_traffic(generator, 8, 60, 8, 10, beats);
+      send(beats);
+      quiesce();
+
+      $display("backpressure: m_axis_tready low for 600 cycles");
+      data_ready_percent = 0;
+      descriptor_ready_percent = 100;
+      gap_percent = 0;
+      beats.delete();
+      random_traffic(generator, 4, 20, 8, 0, beats);
+      send(beats);
+      clocks(600);
+      data_ready_percent = 70;
+      quiesce();
+
+      $display("backpressure: hold m_desc_tready until DESC_LEVEL reads 255");
+      descriptor_ready_percent = 0;
+      data_ready_percent = 100;
+      begin
+        mime_text deep_a = nested_to(4, "pa");
+        mime_text deep_b = nested_to(4, "pb");
+        mime_text closing = new();
+        mime_text aborting = new();
+        int waiting;
+        int none[$];
+        deep_a.line("Content-Transfer-Encoding: base64");
+        deep_a.crlf();
+        deep_a.add("open");
+        deep_b.crlf();
+        deep_b.add("open");
+        send_plain(120, deep_a);
+        send_plain(121, deep_b);
+
+        // fill with DELIM descriptors in steps, checking the level at each
+        begin
+          flow_stream fill = new(122);
+          mime_text text = multipart_header("d");
+          text.line("--d");
+          fill.add(text.data, 1, 0);
+          send(fill.beats);
+        end
         quiesce();
         waiting = model.produced - left_descriptors;
+        while (waiting < 255) begin
+          int step = 255 - waiting > 60 ? 60 : 255 - waiting;
+          mime_text text = new();
+          flow_stream fill = new(122);
+          for (int i = 0; i < step; i++) text.open_delimiter("d");
+          fill.add(text.data, 0, 0);
+          send(fill.beats);
+          quiesce();
+          waiting = model.produced - left_descriptors;
+          reg_read_check(ADDR_DESC_LEVEL, value);
+        end
+        check(value == 255, $sformatf("DESC_LEVEL reads %0d with 255 descriptors waiting", value));
+
+        // parent and close delimiters over four levels, then an abort at depth 4
+        closing.add("x\r\n--pa3--\r\n--pa1--");
+        aborting.add("more");
+        begin
+          flow_stream a = new(120);
+          flow_stream b = new(121);
+          a.add(closing.data, 0, 0);
+          b.add(aborting.data, 0, 1);
+          send(a.beats);
+          send(b.beats);
+        end
+        clocks(400);
         reg_read_check(ADDR_DESC_LEVEL, value);
+        descriptor_ready_percent = 40;
+        quiesce();
       end
-      check(value == 255, $sformatf("DESC_LEVEL reads %0d with 255 descriptors waiting", value));
+      check(model.kind_count[KIND_PARENT] >= 2 && model.kind_count[KIND_ABORT] >= 4,
+            "the closing and aborting beats did not make their descriptors");
 
-      // parent and close delimiters over four levels, then an abort at depth 4
-      closing.add("x\r\n--pa3--\r\n--pa1--");
-      aborting.add("more");
-      begin
-        flow_stream a = new(120);
-        flow_stream b = new(121);
-        a.add(closing.data, 0, 0);
-        b.add(aborting.data, 0, 1);
-        send(a.beats);
-        send(b.beats);
-      end
-      clocks(400);
-      reg_read_check(ADDR_DESC_LEVEL, value);
-      descriptor_ready_percent = 40;
-      quiesce();
-    end
-    check(model.kind_count[KIND_PARENT] >= 2 && model.kind_count[KIND_ABORT] >= 4,
-          "the closing and aborting beats did not make their descriptors");
-
-    $display("backpressure: random traffic with both outputs stalled at random");
-    data_ready_percent = 20;
-    descriptor_ready_percent = 15;
-    gap_percent = 0;
-    beats.delete();
-    random_traffic(generator, 6, 40, 10, 10, beats);
-    send(beats);
-    finish(400, 300);
-  endtask
-
-  // Registers, limits and counters
-  task automatic test_registers();
-    logic [31:0] value;
-    int bad_depths[4] = '{0, 5, 6, 7};
-    int good_boundaries[4] = '{1, 69, 70, 17};
-    int bad_boundaries[4] = '{0, 71, 100, 127};
-    logic [7:0] unlisted[$] = '{8'h28, 8'h2C, 8'h30, 8'h3C, 8'h7C, 8'h80, 8'hC4, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h11, 8'h26};
-    mime_text text;
-    start(30000, 7);
-
-    $display("registers: reset values");
-    reg_expect(ADDR_ID, ID_VALUE, "ID");
-    reg_expect(ADDR_MAX_DEPTH, 4, "MAX_DEPTH reset value");
-    reg_expect(ADDR_MAX_BOUNDARY, 70, "MAX_BOUNDARY reset value");
-    for (int address = ADDR_DESC_LEVEL; address <= ADDR_REPLAYS; address += 4)
-      reg_expect(address, 0, "reset value");
-    foreach (unlisted[i]) reg_expect(unlisted[i], 0, "unlisted address");
-
-    $display("registers: limits and ignored writes");
-    for (int limit = 1; limit <= 4; limit++) begin
-      reg_write(ADDR_MAX_DEPTH, limit);
-      reg_expect(ADDR_MAX_DEPTH, limit, "MAX_DEPTH after a write");
-    end
-    reg_write(ADDR_MAX_DEPTH, 2);
-    foreach (unlisted[i]) reg_write(unlisted[i], 3);
-    reg_write(ADDR_ID, 0);
-    reg_write(ADDR_DESC_LEVEL, 3);
-    foreach (bad_depths[i]) begin
-      reg_write(ADDR_MAX_DEPTH, bad_depths[i]);
-      reg_expect(ADDR_MAX_DEPTH, 2, "MAX_DEPTH after an out-of-range write");
-    end
-    foreach (good_boundaries[i]) begin
-      reg_write(ADDR_MAX_BOUNDARY, good_boundaries[i]);
-      reg_expect(ADDR_MAX_BOUNDARY, good_boundaries[i], "MAX_BOUNDARY after a write");
-    end
-    foreach (bad_boundaries[i]) begin
-      reg_write(ADDR_MAX_BOUNDARY, bad_boundaries[i]);
-      reg_expect(ADDR_MAX_BOUNDARY, 17, "MAX_BOUNDARY after an out-of-range write");
-    end
-    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
-    reg_expect(ADDR_DESC_LEVEL, 0, "DESC_LEVEL after a write");
-    foreach (unlisted[i]) reg_expect(unlisted[i], 0, "unlisted address after a write");
-
-    $display("registers: limits act on traffic");
-    text = multipart_header(repeat_text("b", 17));
-    text.line({"--", repeat_text("b", 17)});
-    text.line({"Content-Type: multipart/mixed; boundary=", repeat_text("c", 18)});
-    text.crlf();
-    text.add("x");
-    text.open_delimiter(repeat_text("b", 17));
-    text.line("Content-Type: multipart/mixed; boundary=\"\"");
-    text.crlf();
-    text.add("y");
-    text.open_delimiter(repeat_text("b", 17));
-    text.line("Content-Type: multipart/mixed; boundary=in");
-    text.crlf();
-    text.line("--in");
-    text.line("Content-Type: multipart/mixed; boundary=deep");
-    text.crlf();
-    text.add("dropped at MAX_DEPTH 2");
-    send_plain(5, text);
-    quiesce();
-    check(model.oversize == 2 && model.drops == 1,
-          $sformatf("limit traffic made %0d oversize and %0d drops, expected 2 and 1", model.oversize, model.drops));
-    reg_write(ADDR_MAX_DEPTH, 4);
-    reg_write(ADDR_MAX_BOUNDARY, 70);
-
-    $display("registers: exact counters");
-    begin
-      random_generator generator = new(rng);
-      beat_t beats[$];
-      random_traffic(generator, 5, 30, 6, 10, beats);
-      send(beats);
-      quiesce();
-      read_all_counters();
-    end
-
-    $display("registers: write clears");
-    for (int address = ADDR_BEATS; address <= ADDR_REPLAYS; address += 4) begin
-      reg_write(address, rng.chance(50) ? 32'hFFFF_FFFF : rng.next());
-      reg_expect(address, 0, "counter after a clear");
-      read_all_counters();
-    end
-    send_plain(6, simple_message());
-    quiesce();
-    read_all_counters();
-
-    $display("registers: DESC_LEVEL with m_desc held");
-    descriptor_ready_percent = 0;
-    for (int i = 0; i < 4; i++) send_plain(7, simple_message());
-    quiesce();
-    reg_read_check(ADDR_DESC_LEVEL, value);
-    check(value > 0, "DESC_LEVEL reads 0 with descriptors waiting");
-    descriptor_ready_percent = 100;
-    quiesce();
-    reg_expect(ADDR_DESC_LEVEL, 0, "DESC_LEVEL once drained");
-
-    $display("registers: clears that meet increments");
-    for (int i = 0; i < 6; i++) begin
-      beat_t beats[$];
-      flow_stream stream = new(8);
-      for (int j = 0; j < 150; j++) begin
-        bytes_t data;
-        for (int k = 0; k < 16; k++) data.push_back("a" + k);
-        stream.add(data, i % 2, 0);
-      end
-      send(stream.beats);
-      clocks(20 + 7 * i);
-      reg_write(i % 2 ? ADDR_MESSAGES : ADDR_BEATS, 0);
-      quiesce();
-      read_all_counters();
-    end
-
-    $display("registers: descriptors counted while they leave");
-    descriptor_ready_percent = 0;
-    for (int i = 0; i < 10; i++) send_plain(9, simple_message());
-    quiesce();
-    descriptor_ready_percent = 100;
-    clocks(3);
-    reg_write(ADDR_DESCRIPTORS, 0);
-    quiesce();
-    read_all_counters();
-
-    $display("registers: reads while traffic flows");
-    begin
-      random_generator generator = new(rng);
-      beat_t beats[$];
-      data_ready_percent = 80;
-      descriptor_ready_percent = 60;
-      random_traffic(generator, 6, 40, 6, 10, beats);
-      send(beats);
-      random_reads(12);
-    end
-    finish(200, 100);
-  endtask
-
-  // One transfer with a reset at a chosen reg_clk cycle of it
-  task automatic transfer_with_reset(int at, bit core, bit port, int core_length, bit write,
-                                     logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
-                                     output bit done);
-    snapshot_t at_request;
-    snapshot_t at_ack;
-    fork
-      reg_transfer(write, address, data, read_data, done, at_request, at_ack);
-      begin
-        @(negedge reg_clk);
-        repeat (at) @(negedge reg_clk);
-        fork
-          if (core) core_reset_pulse(core_length);
-          if (port) reg_reset_pulse(4);
-        join
-      end
-    join
-  endtask
-
-  // Traffic that keeps running across resets
-  task automatic background_traffic(int messages);
-    flow_stream streams[$];
-    for (int i = 0; i < 4; i++) begin
-      flow_stream stream = new(16 * i + 3);
-      streams.push_back(stream);
-    end
-    for (int i = 0; i < messages; i++) begin
-      mime_text text = simple_message();
-      streams[rng.range(0, 3)].add_packets(text.data, 1, rng.chance(10), 16, 100, rng);
-    end
-    send_streams(streams);
-  endtask
-
-  task automatic reset_sweep(bit core, bit port);
-    logic [31:0] value;
-    bit done;
-    int length;
-    transfer_cycles = 0;
-    reg_expect(ADDR_ID, ID_VALUE, "ID before the sweep");
-    length = transfer_cycles + 2;
-    $display("reset: sweep over %0d reg_clk cycles of a transfer (core %0d, port %0d)", length, core, port);
-    for (int at = 0; at < length; at++) begin
-      bit write = at % 2 == 0;
-      logic [31:0] written = write ? 20 + at : 0;
-      background_traffic(2);
-      if (!write) begin
-        reg_write(ADDR_MAX_DEPTH, 3);
-        reg_expect(ADDR_MAX_DEPTH, 3, "MAX_DEPTH before the reset");
-      end
-      transfer_with_reset(at, core, port, core && at % 3 == 0 ? 48 : 16, write,
-                          write ? ADDR_MAX_BOUNDARY : ADDR_MAX_DEPTH, written, value, done);
-      if (!port) check(done, $sformatf("transfer with a core reset at cycle %0d never finished", at));
-      if (done && !write && core)
-        check(value == 3 || value == 4, $sformatf("MAX_DEPTH read across a core reset gives %0d, expected 3 or 4", value));
-      else if (done && !write)
-        check(value == 3, $sformatf("MAX_DEPTH read across a port reset gives %0d, expected 3", value));
-      wait_core_run();
-
-      // first request right after the reset
-      begin
-        logic [31:0] limit;
-        snapshot_t at_request;
-        snapshot_t at_ack;
-        bit read_done;
-        reg_transfer(0, ADDR_MAX_BOUNDARY, 0, limit, read_done, at_request, at_ack);
-        check(read_done, "read after a reset abandoned");
-        if (write) begin
-          if (limit != written && limit != model.max_boundary && !(core && limit == 70))
-            fail($sformatf("MAX_BOUNDARY reads %0d after a write of %0d across a reset, expected %0d or %0d",
-                           limit, written, written, model.max_boundary));
-          else if (limit == written) model.max_boundary = written;
-          else if (limit == 70) model.max_boundary = 70;
-        end else
-          check(limit == model.max_boundary, $sformatf("MAX_BOUNDARY reads %0d, expected %0d", limit, model.max_boundary));
-      end
-      reg_read_check(ADDR_MAX_DEPTH, value);
-      if (core) check(core_resets > 0, "no core reset seen");
-    end
-  endtask
-
-  task automatic test_reset(bit core, bit port);
-    logic [31:0] value;
-    random_generator generator;
-    beat_t beats[$];
-    int resets_before;
-    start(40000, core && port ? 10 : (core ? 8 : 9));
-    progress_step = 2000;
-    generator = new(rng);
-    data_ready_percent = 80;
-    descriptor_ready_percent = 80;
-
-    // limits away from their reset values
-    reg_write(ADDR_MAX_DEPTH, 3);
-    reg_write(ADDR_MAX_BOUNDARY, 50);
-
-    $display("reset: in mid-traffic (core %0d, port %0d)", core, port);
-    generator.max_depth = 3;
-    generator.max_boundary = 50;
-    random_traffic(generator, 8, 50, 8, 5, beats);
-    send(beats);
-    clocks(300 + rng.range(0, 400));
-    resets_before = core_resets;
-    fork
-      if (core) core_reset_pulse(16);
-      if (port) reg_reset_pulse(4);
-    join
-
-    // access in the first cycle after the reset ends
-    fork
-      if (core) begin
-        while (rst_n !== 1'b1) @(negedge clk);
-        check(presenting || send_queue.size() == 0, "no beat offered as the core reset ended");
-      end
-      begin
-        logic [31:0] read_value;
-        bit done;
-        snapshot_t at_request;
-        snapshot_t at_ack;
-        reg_transfer(0, ADDR_MAX_DEPTH, 0, read_value, done, at_request, at_ack);
-        check(done, "first request after the reset abandoned");
-        check(read_value == (core ? 4 : 3), $sformatf("MAX_DEPTH reads %0d just after the reset, expected %0d",
-                                                      read_value, core ? 4 : 3));
-      end
-    join
-    wait_core_run();
-    if (core) check(core_resets == resets_before + 1, "the core reset was not seen once");
-    else check(core_resets == resets_before, "a register reset reset the core");
-    reg_expect(ADDR_MAX_BOUNDARY, core ? 70 : 50, "MAX_BOUNDARY after the reset");
-    beats.delete();
-    random_traffic(generator, 8, 30, 8, 5, beats);
-    send(beats);
-    quiesce();
-    read_all_counters();
-    check(model.beats > 50, "too few beats after the reset");
-
-    generator.max_depth = 1;
-    generator.max_boundary = 20;
-    reset_sweep(core, port);
-
-    // resets at minimum length from a random state, alone and together
-    $display("reset: minimum lengths from random states");
-    for (int i = 0; i < 3; i++) begin
+      $display("backpressure: random traffic with both outputs stalled at random");
+      data_ready_percent = 20;
+      descriptor_ready_percent = 15;
+      gap_percent = 0;
       beats.delete();
-      random_traffic(generator, 6, 15, 6, 5, beats);
+      random_traffic(generator, 6, 40, 10, 10, beats);
       send(beats);
-      clocks(rng.range(20, 200));
+      finish(400, 300);
+    endtask
+
+    // Registers, limits and counters
+    static task test_registers();
+      logic [31:0] value;
+      int bad_depths[4] = '{0, 5, 6, 7};
+      int good_boundaries[4] = '{1, 69, 70, 17};
+      int bad_boundaries[4] = '{0, 71, 100, 127};
+      logic [7:0] unlisted[$] = '{8'h28, 8'h2C, 8'h30, 8'h3C, 8'h7C, 8'h80, 8'hC4, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h11, 8'h26};
+      mime_text text;
+      start(30000, 7);
+
+      $display("registers: reset values");
+      reg_expect(ADDR_ID, ID_VALUE, "ID");
+      reg_expect(ADDR_MAX_DEPTH, 4, "MAX_DEPTH reset value");
+      reg_expect(ADDR_MAX_BOUNDARY, 70, "MAX_BOUNDARY reset value");
+      for (int address = ADDR_DESC_LEVEL; address <= ADDR_REPLAYS; address += 4)
+        reg_expect(address, 0, "reset value");
+      foreach (unlisted[i]) reg_expect(unlisted[i], 0, "unlisted address");
+
+      $display("registers: limits and ignored writes");
+      for (int limit = 1; limit <= 4; limit++) begin
+        reg_write(ADDR_MAX_DEPTH, limit);
+        reg_expect(ADDR_MAX_DEPTH, limit, "MAX_DEPTH after a write");
+      end
+      reg_write(ADDR_MAX_DEPTH, 2);
+      foreach (unlisted[i]) reg_write(unlisted[i], 3);
+      reg_write(ADDR_ID, 0);
+      reg_write(ADDR_DESC_LEVEL, 3);
+      foreach (bad_depths[i]) begin
+        reg_write(ADDR_MAX_DEPTH, bad_depths[i]);
+        reg_expect(ADDR_MAX_DEPTH, 2, "MAX_DEPTH after an out-of-range write");
+      end
+      foreach (good_boundaries[i]) begin
+        reg_write(ADDR_MAX_BOUNDARY, good_boundaries[i]);
+        reg_expect(ADDR_MAX_BOUNDARY, good_boundaries[i], "MAX_BOUNDARY after a write");
+      end
+      foreach (bad_boundaries[i]) begin
+        reg_write(ADDR_MAX_BOUNDARY, bad_boundaries[i]);
+        reg_expect(ADDR_MAX_BOUNDARY, 17, "MAX_BOUNDARY after an out-of-range write");
+      end
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+      reg_expect(ADDR_DESC_LEVEL, 0, "DESC_LEVEL after a write");
+      foreach (unlisted[i]) reg_expect(unlisted[i], 0, "unlisted address after a write");
+
+      $display("registers: limits act on traffic");
+      text = multipart_header(repeat_text("b", 17));
+      text.line({"--", repeat_text("b", 17)});
+      text.line({"Content-Type: multipart/mixed; boundary=", repeat_text("c", 18)});
+      text.crlf();
+      text.add("x");
+      text.open_delimiter(repeat_text("b", 17));
+      text.line("Content-Type: multipart/mixed; boundary=\"\"");
+      text.crlf();
+      text.add("y");
+      text.open_delimiter(repeat_text("b", 17));
+      text.line("Content-Type: multipart/mixed; boundary=in");
+      text.crlf();
+      text.line("--in");
+      text.line("Content-Type: multipart/mixed; boundary=deep");
+      text.crlf();
+      text.add("dropped at MAX_DEPTH 2");
+      send_plain(5, text);
+      quiesce();
+      check(model.oversize == 2 && model.drops == 1,
+            $sformatf("limit traffic made %0d oversize and %0d drops, expected 2 and 1", model.oversize, model.drops));
+      reg_write(ADDR_MAX_DEPTH, 4);
+      reg_write(ADDR_MAX_BOUNDARY, 70);
+
+      $display("registers: exact counters");
+      begin
+        random_generator generator = new(rng);
+        beat_t beats[$];
+        random_traffic(generator, 5, 30, 6, 10, beats);
+        send(beats);
+        quiesce();
+        read_all_counters();
+      end
+
+      $display("registers: write clears");
+      for (int address = ADDR_BEATS; address <= ADDR_REPLAYS; address += 4) begin
+        reg_write(address, rng.chance(50) ? 32'hFFFF_FFFF : rng.next());
+        reg_expect(address, 0, "counter after a clear");
+        read_all_counters();
+      end
+      send_plain(6, simple_message());
+      quiesce();
+      read_all_counters();
+
+      $display("registers: DESC_LEVEL with m_desc held");
+      descriptor_ready_percent = 0;
+      for (int i = 0; i < 4; i++) send_plain(7, simple_message());
+      quiesce();
+      reg_read_check(ADDR_DESC_LEVEL, value);
+      check(value > 0, "DESC_LEVEL reads 0 with descriptors waiting");
+      descriptor_ready_percent = 100;
+      quiesce();
+      reg_expect(ADDR_DESC_LEVEL, 0, "DESC_LEVEL once drained");
+
+      $display("registers: clears that meet increments");
+      for (int i = 0; i < 6; i++) begin
+        beat_t beats[$];
+        flow_stream stream = new(8);
+        for (int j = 0; j < 150; j++) begin
+          bytes_t data;
+          for (int k = 0; k < 16; k++) data.push_back("a" + k);
+          stream.add(data, i % 2, 0);
+        end
+        send(stream.beats);
+        clocks(20 + 7 * i);
+        reg_write(i % 2 ? ADDR_MESSAGES : ADDR_BEATS, 0);
+        quiesce();
+        read_all_counters();
+      end
+
+      $display("registers: descriptors counted while they leave");
+      descriptor_ready_percent = 0;
+      for (int i = 0; i < 10; i++) send_plain(9, simple_message());
+      quiesce();
+      descriptor_ready_percent = 100;
+      clocks(3);
+      reg_write(ADDR_DESCRIPTORS, 0);
+      quiesce();
+      read_all_counters();
+
+      $display("registers: reads while traffic flows");
+      begin
+        random_generator generator = new(rng);
+        beat_t beats[$];
+        data_ready_percent = 80;
+        descriptor_ready_percent = 60;
+        random_traffic(generator, 6, 40, 6, 10, beats);
+        send(beats);
+        random_reads(12);
+      end
+      finish(200, 100);
+    endtask
+
+    // One transfer with a reset at a chosen reg_clk cycle of it
+    static task transfer_with_reset(int at, bit core, bit port, int core_length, bit write,
+                                    logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
+                                    output bit done);
+      snapshot_t at_request;
+      snapshot_t at_ack;
       fork
-        if (core || i == 2) core_reset_pulse(16);
-        if (port || i == 1) reg_reset_pulse(4);
+        reg_transfer(write, address, data, read_data, done, at_request, at_ack);
+        begin
+          @(negedge reg_clk);
+          repeat (at) @(negedge reg_clk);
+          fork
+            if (core) core_reset_pulse(core_length);
+            if (port) reg_reset_pulse(4);
+          join
+        end
+      join
+    endtask
+
+    // Traffic that keeps running across resets
+    static task background_traffic(int messages);
+      flow_stream streams[$];
+      for (int i = 0; i < 4; i++) begin
+        flow_stream stream = new(16 * i + 3);
+        streams.push_back(stream);
+      end
+      for (int i = 0; i < messages; i++) begin
+        mime_text text = simple_message();
+        streams[rng.range(0, 3)].add_packets(text.data, 1, rng.chance(10), 16, 100, rng);
+      end
+      send_streams(streams);
+    endtask
+
+    static task reset_sweep(bit core, bit port);
+      logic [31:0] value;
+      bit done;
+      int length;
+      transfer_cycles = 0;
+      reg_expect(ADDR_ID, ID_VALUE, "ID before the sweep");
+      length = transfer_cycles + 2;
+      $display("reset: sweep over %0d reg_clk cycles of a transfer (core %0d, port %0d)", length, core, port);
+      for (int at = 0; at < length; at++) begin
+        bit write = at % 2 == 0;
+        logic [31:0] written = write ? 20 + at : 0;
+        background_traffic(2);
+        if (!write) begin
+          reg_write(ADDR_MAX_DEPTH, 3);
+          reg_expect(ADDR_MAX_DEPTH, 3, "MAX_DEPTH before the reset");
+        end
+        transfer_with_reset(at, core, port, core && at % 3 == 0 ? 48 : 16, write,
+                            write ? ADDR_MAX_BOUNDARY : ADDR_MAX_DEPTH, written, value, done);
+        if (!port) check(done, $sformatf("transfer with a core reset at cycle %0d never finished", at));
+        if (done && !write && core)
+          check(value == 3 || value == 4, $sformatf("MAX_DEPTH read across a core reset gives %0d, expected 3 or 4", value));
+        else if (done && !write)
+          check(value == 3, $sformatf("MAX_DEPTH read across a port reset gives %0d, expected 3", value));
+        wait_core_run();
+
+        // first request right after the reset
+        begin
+          logic [31:0] limit;
+          snapshot_t at_request;
+          snapshot_t at_ack;
+          bit read_done;
+          reg_transfer(0, ADDR_MAX_BOUNDARY, 0, limit, read_done, at_request, at_ack);
+          check(read_done, "read after a reset abandoned");
+          if (write) begin
+            if (limit != written && limit != model.max_boundary && !(core && limit == 70))
+              fail($sformatf("MAX_BOUNDARY reads %0d after a write of %0d across a reset, expected %0d or %0d",
+                             limit, written, written, model.max_boundary));
+            else if (limit == written) model.max_boundary = written;
+            else if (limit == 70) model.max_boundary = 70;
+          end else
+            check(limit == model.max_boundary, $sformatf("MAX_BOUNDARY reads %0d, expected %0d", limit, model.max_boundary));
+        end
+        reg_read_check(ADDR_MAX_DEPTH, value);
+        if (core) check(core_resets > 0, "no core reset seen");
+      end
+    endtask
+
+    static task test_reset(bit core, bit port);
+      logic [31:0] value;
+      random_generator generator;
+      beat_t beats[$];
+      int resets_before;
+      start(40000, core && port ? 10 : (core ? 8 : 9));
+      progress_step = 2000;
+      generator = new(rng);
+      data_ready_percent = 80;
+      descriptor_ready_percent = 80;
+
+      // limits away from their reset values
+      reg_write(ADDR_MAX_DEPTH, 3);
+      reg_write(ADDR_MAX_BOUNDARY, 50);
+
+      $display("reset: in mid-traffic (core %0d, port %0d)", core, port);
+      generator.max_depth = 3;
+      generator.max_boundary = 50;
+      random_traffic(generator, 8, 50, 8, 5, beats);
+      send(beats);
+      clocks(300 + rng.range(0, 400));
+      resets_before = core_resets;
+      fork
+        if (core) core_reset_pulse(16);
+        if (port) reg_reset_pulse(4);
+      join
+
+      // access in the first cycle after the reset ends
+      fork
+        if (core) begin
+          while (rst_n !== 1'b1) @(negedge clk);
+          check(presenting || send_queue.size() == 0, "no beat offered as the core reset ended");
+        end
+        begin
+          logic [31:0] read_value;
+          bit done;
+          snapshot_t at_request;
+          snapshot_t at_ack;
+          reg_transfer(0, ADDR_MAX_DEPTH, 0, read_value, done, at_request, at_ack);
+          check(done, "first request after the reset abandoned");
+          check(read_value == (core ? 4 : 3), $sformatf("MAX_DEPTH reads %0d just after the reset, expected %0d",
+                                                        read_value, core ? 4 : 3));
+        end
       join
       wait_core_run();
-      reg_read_check(ADDR_MAX_DEPTH, value);
-    end
-    finish(200, 50);
-  endtask
-
-  // Random MIME traffic, backpressure and register traffic
-  task automatic test_random();
-    random_generator generator;
-    start(60000, 11);
-    progress_step = 2000;
-    generator = new(rng);
-    garbage_lanes = 1;
-    for (int round = 0; round < 12; round++) begin
-      beat_t beats[$];
-      int depth_limit = rng.chance(70) ? 4 : rng.range(1, 3);
-      int boundary_limit = rng.chance(70) ? 70 : rng.range(1, 69);
-      reg_write(ADDR_MAX_DEPTH, depth_limit);
-      reg_write(ADDR_MAX_BOUNDARY, boundary_limit);
-      if (rng.chance(40)) reg_write(ADDR_BEATS + 4 * rng.range(0, 5), rng.next());
-      generator.max_depth = depth_limit;
-      generator.max_boundary = boundary_limit;
-      data_ready_percent = rng.chance(40) ? 100 : rng.range(10, 95);
-      descriptor_ready_percent = rng.chance(40) ? 100 : rng.range(5, 95);
-      gap_percent = rng.chance(50) ? 0 : rng.range(1, 40);
-      $display("random: round %0d, MAX_DEPTH %0d MAX_BOUNDARY %0d, ready %0d%% and %0d%%, gaps %0d%%",
-               round, depth_limit, boundary_limit, data_ready_percent, descriptor_ready_percent, gap_percent);
-      random_traffic(generator, rng.range(1, 12), rng.range(20, 45), rng.range(1, 12), rng.range(0, 30), beats);
+      if (core) check(core_resets == resets_before + 1, "the core reset was not seen once");
+      else check(core_resets == resets_before, "a register reset reset the core");
+      reg_expect(ADDR_MAX_BOUNDARY, core ? 70 : 50, "MAX_BOUNDARY after the reset");
+      beats.delete();
+      random_traffic(generator, 8, 30, 8, 5, beats);
       send(beats);
-      random_reads(rng.range(2, 6));
       quiesce();
       read_all_counters();
-    end
-    finish(1500, 300);
-  endtask
+      check(model.beats > 50, "too few beats after the reset");
+
+      generator.max_depth = 1;
+      generator.max_boundary = 20;
+      reset_sweep(core, port);
+
+      // resets at minimum length from a random state, alone and together
+      $display("reset: minimum lengths from random states");
+      for (int i = 0; i < 3; i++) begin
+        beats.delete();
+        random_traffic(generator, 6, 15, 6, 5, beats);
+        send(beats);
+        clocks(rng.range(20, 200));
+        fork
+          if (core || i == 2) core_reset_pulse(16);
+          if (port || i == 1) reg_reset_pulse(4);
+        join
+        wait_core_run();
+        reg_read_check(ADDR_MAX_DEPTH, value);
+      end
+      finish(200, 50);
+    endtask
+
+    // Random MIME traffic, backpressure and register traffic
+    static task test_random();
+      random_generator generator;
+      start(60000, 11);
+      progress_step = 2000;
+      generator = new(rng);
+      garbage_lanes = 1;
+      for (int round = 0; round < 12; round++) begin
+        beat_t beats[$];
+        int depth_limit = rng.chance(70) ? 4 : rng.range(1, 3);
+        int boundary_limit = rng.chance(70) ? 70 : rng.range(1, 69);
+        reg_write(ADDR_MAX_DEPTH, depth_limit);
+        reg_write(ADDR_MAX_BOUNDARY, boundary_limit);
+        if (rng.chance(40)) reg_write(ADDR_BEATS + 4 * rng.range(0, 5), rng.next());
+        generator.max_depth = depth_limit;
+        generator.max_boundary = boundary_limit;
+        data_ready_percent = rng.chance(40) ? 100 : rng.range(10, 95);
+        descriptor_ready_percent = rng.chance(40) ? 100 : rng.range(5, 95);
+        gap_percent = rng.chance(50) ? 0 : rng.range(1, 40);
+        $display("random: round %0d, MAX_DEPTH %0d MAX_BOUNDARY %0d, ready %0d%% and %0d%%, gaps %0d%%",
+                 round, depth_limit, boundary_limit, data_ready_percent, descriptor_ready_percent, gap_percent);
+        random_traffic(generator, rng.range(1, 12), rng.range(20, 45), rng.range(1, 12), rng.range(0, 30), beats);
+        send(beats);
+        random_reads(rng.range(2, 6));
+        quiesce();
+        read_all_counters();
+      end
+      finish(1500, 300);
+    endtask
+  endclass
 
   // Test selection
   initial begin
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    reg_req = 1'b0;
-    reg_we = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
+    pins = '0;
+    {rst_n, reg_rst_n, reg_req, reg_we, reg_addr, reg_wdata} = pins;
     cycle = 0;
     cycle_budget = 0;
     errors = 0;
@@ -1975,60 +2019,22 @@ module ispica_mbs_tb;
     ready_to_run = 1;
   end
 
-  // One process for each test keeps each coroutine small
+  // Run the chosen test
   initial begin
     wait (ready_to_run);
-    if (test_name == "workload") test_workload();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "directed") test_directed();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "drop") test_drop();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "abort") test_abort();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "switch") test_switch();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "backpressure") test_backpressure();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "registers") test_registers();
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "reset_core") test_reset(1, 0);
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "reset_reg") test_reset(0, 1);
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "reset_both") test_reset(1, 1);
-  end
-
-  initial begin
-    wait (ready_to_run);
-    if (test_name == "random") test_random();
+    case (test_name)
+      "workload": procedures::test_workload();
+      "directed": procedures::test_directed();
+      "drop": procedures::test_drop();
+      "abort": procedures::test_abort();
+      "switch": procedures::test_switch();
+      "backpressure": procedures::test_backpressure();
+      "registers": procedures::test_registers();
+      "reset_core": procedures::test_reset(1, 0);
+      "reset_reg": procedures::test_reset(0, 1);
+      "reset_both": procedures::test_reset(1, 1);
+      "random": procedures::test_random();
+    endcase
   end
 
 endmodule
