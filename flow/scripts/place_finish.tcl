@@ -1,0 +1,3 @@
+# Supplies of the cells added in placement
+
+global_connect

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Negative tests of the floorplan check
+set -u
+
+scratch=$ISPICA_SCRATCH
+rm -rf "$scratch"
+mkdir -p "$scratch"
+ln -s "$(dirname "$ISPICA_DB")/1_synth.odb" "$scratch/1_synth.odb"
+failures=0
+
+# Require the named item to fail in a finished run of the check
+expect_failure() {
+    local label=$1 item=$2 status=$3
+    echo "Negative test: $label"
+    grep -E "^(PASS|FAIL)  $item:" "$scratch/$item.log"
+    tail -n 1 "$scratch/$item.log"
+    if [ "$status" -ne 0 ] && grep -q "^FAIL  $item:" "$scratch/$item.log"; then
+        echo "caught: the check failed on $item, exit $status"
+    else
+        echo "missed: the check did not fail on $item (exit $status)"
+        failures=$((failures + 1))
+    fi
+}
+
+# Run the check on one damaged input in the background
+start_check() {
+    local item=$1 database=$2 config=$3
+    ISPICA_DB=$database ISPICA_CONFIG=$config openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl \
+        > "$scratch/$item.log" 2>&1 &
+}
+
+# Rotate one 256x128 macro by a quarter turn
+cat > "$scratch/rotate.tcl" <<TCL
+read_db $ISPICA_DB
+set inst [[ord::get_db_block] findInst u_slice_a/u_stack_2/u_ram]
+\$inst setPlacementStatus PLACED
+\$inst setOrient R90
+\$inst setPlacementStatus FIRM
+write_db $scratch/rotated.odb
+TCL
+openroad -no_init -exit "$scratch/rotate.tcl" > "$scratch/rotate.log" 2>&1
+
+# Remove the notch obstruction on M5
+cat > "$scratch/unblock.tcl" <<TCL
+read_db $ISPICA_DB
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[\$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+        odb::dbObstruction_destroy \$obstruction
+    }
+}
+write_db $scratch/unblocked.odb
+TCL
+openroad -no_init -exit "$scratch/unblock.tcl" > "$scratch/unblock.log" 2>&1
+
+# Raise the top routing layer to M8
+sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' "$ISPICA_CONFIG" > "$scratch/config_m8.mk"
+
+echo "Running the check on three damaged inputs"
+start_check macro_orientation "$scratch/rotated.odb" "$ISPICA_CONFIG"
+rotated=$!
+start_check routing_layers "$ISPICA_DB" "$scratch/config_m8.mk"
+raised=$!
+start_check notch_obstructions "$scratch/unblocked.odb" "$ISPICA_CONFIG"
+unblocked=$!
+wait $rotated
+expect_failure "one macro turned R90" macro_orientation $?
+wait $raised
+expect_failure "MAX_ROUTING_LAYER M8" routing_layers $?
+wait $unblocked
+expect_failure "notch open on M5" notch_obstructions $?
+
+echo "$((3 - failures)) passed, $failures failed"
+exit $((failures > 0))

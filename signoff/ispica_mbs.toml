@@ -1,0 +1,48 @@
+include = "signoff/ispica_mbs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow_work/results/asap7/ispica_mbs/base/1_2_yosys.v"
+odb = "build/flow_work/results/asap7/ispica_mbs/base/6_final.odb"
+gds = "build/flow_work/results/asap7/ispica_mbs/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ispica_mbs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ispica_mbs_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macro/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macro/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macro/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, so scan_in and scan_out join the logic only in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "outside resets, each taken only by its own two-flop reset synchronizer (u_core_reset on clk, u_reg_reset on reg_clk)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_file.acknowledge_level", "u_core_reset.stage_second"]
+reason = "the register request, its acknowledge and the core reset state cross between clk and reg_clk through sync_2ff (u_request_sync, u_acknowledge_sync, u_core_reset_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write_held", "u_reg_port.request_address_held", "u_reg_port.request_data_held", "u_reg_file.read_data_held"]
+reason = "request and read data are held while the synchronized request or acknowledge level selects them"
