@@ -152,9 +152,10 @@ write of the part state alone writes macro 4 with the bank's own bytes 64 to 69 
 
 Push and pop need no stack read in the critical sequence. A push swaps the bank and staging
 registers of the slice that takes the new level: the bank gets the collected boundary and the
-staging register keeps the old parent, which is the new grandparent. The collected boundary is
-written to its stack entry, and the part state of the level being left is written to that level's
-entry. A pop loads the bank of the slice that held the current level from its staging register
+staging register keeps the old parent, which is the new grandparent. In the next cycle (A+1) the
+collected boundary is written from the bank register to its stack entry, so the macros' write data
+always comes from registers, and the part state of the level being left is written to that level's
+entry in the other slice. A pop loads the bank of the slice that held the current level from its staging register
 (the prefetched grandparent), reads the part state of the new current level, and then reads the
 new grandparent into the other slice's staging register. The replayed beat reaches A four cycles
 after the pop, when the part state has arrived.
@@ -295,8 +296,9 @@ their carries included, and I1 takes the replay.
      - read the entry at ``stack_address`` (all five macros, or macro 4 alone for the part state)
    * - ``stack_write``, ``stack_write_state``
      - 1, 1
-     - write the staging register and ``part_state_write`` as a full entry, or write macro 4
-       alone from the bank's bytes 64 to 69 and length with ``part_state_write``
+     - write the staging register and ``part_state_write`` as a full entry (the bank register in
+       the cycle after a ``bank_swap``), or write macro 4 alone from the bank's bytes 64 to 69 and
+       length with ``part_state_write``
    * - ``stack_address``
      - 8
      - {flow, level bit 1}
@@ -373,9 +375,10 @@ Each of these units has ``context_out`` (its state now), ``context_in`` and ``co
    * - ``part_tracker``
      - per-flow part state, descriptor build, tags, abort and drop, counter events
    * - ``descriptor_buffer``
-     - 256 x 128 FIFO in two 256x64 macros with an output register
+     - 256 x 128 FIFO in two 256x64 macros with a three-entry output ring
    * - ``egress_stage``
-     - 16-entry tagged-data buffer, its input register and the ``m_axis`` output register
+     - 12-entry tagged-data buffer, its input register and a pair of ``m_axis`` output
+       registers
    * - ``reg_port``, ``reg_file``
      - four-phase port on ``reg_clk``; request and acknowledge cross by ``sync_2ff`` with held
        data; limits and counters in the ``clk`` domain
@@ -556,7 +559,8 @@ wire for a path between flops.
      - inputs arrive 380 ps into the cycle, so they are registered within a few cells of the
        west pins
    * - outputs
-     - data and descriptors must leave 470 ps before the edge, so they are driven straight from
-       registers at the east pins
+     - data and descriptors must leave 470 ps before the edge, so they are driven from registers
+       at the east pins through one two-way select; ``m_axis_tready`` and ``m_desc_tready`` arrive
+       470 ps into the cycle and drive only the output pointers and valid bits
    * - register port
      - 2.0 ns each way against ``reg_clk``

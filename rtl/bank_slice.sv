@@ -47,7 +47,7 @@ module bank_slice #(
 
   localparam int BYTES = 70;
   localparam int DIAGONALS = BYTES + LANES;
-  localparam int END_LANES = BYTES + 2;
+  localparam int MATCHED = BYTES + 2;
   localparam logic [7:0] CR = 8'h0d;
   localparam logic [7:0] LF = 8'h0a;
   localparam logic [7:0] DASH = 8'h2d;
@@ -57,14 +57,40 @@ module bank_slice #(
   logic [6:0]              staging_length;
   logic [BYTES-1:0][7:0]   staging_merged;
   logic [6:0]              staging_length_merged;
+  logic [6:0]              length_next;
+  logic [BYTES-1:0]        row_unused;
+  logic                    bank_present;
+  logic [6:0]              start_shift;
 
-  // An open delimiter is kept as the lane of its last byte, counted from the next beat
-  logic                    carry_open;
-  logic [6:0]              carry_end;
+  // The carry counts the bytes of boundary and tail matched by the open delimiter, 0 when none is open
+  logic [6:0]              carry_bank;
+  logic [16:0]             carry_bank_hot;
   logic [2:0]              carry_prefix;
-  logic                    snapshot_open;
-  logic [6:0]              snapshot_end;
+  logic [6:0]              snapshot_bank;
+  logic [16:0]             snapshot_bank_hot;
   logic [2:0]              snapshot_prefix;
+
+  // Split a count into one-hot eighths and one-hot remainders, so that M selects in two gate levels
+  function automatic logic [16:0] bank_decode(logic [6:0] value);
+    logic [16:0] hot;
+    hot = '0;
+    for (int h = 0; h < 9; h++) begin
+      hot[8+h] = value[6:3] == 4'(h);
+    end
+    for (int l = 0; l < 8; l++) begin
+      hot[l] = value[2:0] == 3'(l);
+    end
+    return hot;
+  endfunction
+
+  function automatic logic bank_select(logic [16:0] hot, logic [MATCHED-1:0] flags);
+    logic found;
+    found = 1'b0;
+    for (int h = 0; h < 9; h++) begin
+      found = found | (hot[8+h] & |(hot[7:0] & flags[8*h +: 8]));
+    end
+    return found;
+  endfunction
 
   // Start mask of a freshly loaded bank
   logic                    mask_active;
@@ -99,6 +125,8 @@ module bank_slice #(
   logic [LANES-1:0][7:0]   pass_data;
   logic [4:0]              pass_count;
   logic [LANES-1:0]        pass_lanes;
+  logic [3:0]              pass_last;
+  logic [LANES-1:0]        pass_last_hot;
   logic [4:0]              pass_start;
   logic [4:0]              pass_mask;
   logic                    pass_clear;
@@ -116,8 +144,10 @@ module bank_slice #(
   always_ff @(posedge clk) begin
     pass_data <= issue_data;
     pass_count <= issue_count;
+    pass_last <= 4'(issue_count - 5'd1);
     for (int t = 0; t < LANES; t++) begin
       pass_lanes[t] <= t < int'(issue_count);
+      pass_last_hot[t] <= t == int'(issue_count) - 1;
     end
     pass_start <= issue_start;
     pass_clear <= issue_message & (issue_start == 5'd0) & (issue_pending == 2'd0);
@@ -133,7 +163,6 @@ module bank_slice #(
   end
 
   // Classify lanes
-  logic                    bank_present;
   logic                    pass_search;
   logic [LANES-1:0]        is_cr;
   logic [LANES-1:0]        is_lf;
@@ -142,7 +171,6 @@ module bank_slice #(
   logic [LANES-1:0]        start_allowed;
   logic [LANES-1:0]        end_allowed;
 
-  assign bank_present = bank_length != 7'd0;
   assign pass_search = bank_present & ~pass_pending;
 
   always_comb begin
@@ -175,16 +203,10 @@ module bank_slice #(
   end
 
   // Compare the bank with every lane
-  logic [BYTES-1:0]        row_unused;
   logic [DIAGONALS-1:0]    run;
 
-  always_comb begin
-    for (int b = 0; b < BYTES; b++) begin
-      row_unused[b] = b >= int'(bank_length);
-    end
-  end
-
-  // Diagonal n holds bank byte n-LANES+1+t in lane t; bytes past the length and lanes past the count always hit
+  // Diagonal n compares bank byte n-LANES+1+t with lane t. Bytes past the length and lanes past the
+  // count always hit, so that a run ends with the boundary or the beat.
   for (genvar n = 0; n < DIAGONALS; n++) begin : g_diagonal
     logic [LANES-1:0] hit;
     for (genvar t = 0; t < LANES; t++) begin : g_lane
@@ -198,28 +220,30 @@ module bank_slice #(
     assign run[n] = &hit;
   end
 
-  // Reorder the runs by end lane, where end lane e holds the diagonal that starts bank byte L+1-e in lane 0
-  logic [2*DIAGONALS-1:0]  run_reversed;
-  logic [END_LANES-1:0]    run_by_end;
-  logic [6:0]              length_complement;
-
-  always_comb begin
-    run_reversed = '1;
-    for (int n = 0; n < DIAGONALS; n++) begin
-      run_reversed[DIAGONALS-n] = run[n];
-    end
-  end
-
-  assign length_complement = 7'(BYTES) - bank_length;
-  assign run_by_end = END_LANES'(run_reversed >> length_complement);
-
-  // Find ends of open delimiters
-  logic [LANES-1:0]        carry_event;
+  // Find the ends of carried delimiters, indexed by the bytes matched before the beat
+  logic [MATCHED-1:0]      run_matched;
+  logic [2*MATCHED+LANES-1:0] end_allowed_spread;
+  logic [MATCHED-1:0]      end_allowed_matched;
+  logic [MATCHED-1:0]      carry_event;
   logic                    lane0_close;
   logic                    lane0_open;
 
+  // Move the early condition of lane L+1-k to position k, so that no shift follows the compares
   always_comb begin
-    carry_event = run_by_end[LANES-1:0] & end_allowed;
+    end_allowed_spread = '0;
+    for (int i = 0; i < LANES; i++) begin
+      end_allowed_spread[MATCHED+LANES-1-i] = end_allowed[i];
+    end
+  end
+
+  assign end_allowed_matched = MATCHED'((end_allowed_spread << bank_length) >> (MATCHED + LANES - 2));
+
+  always_comb begin
+    for (int k = 0; k < MATCHED; k++) begin
+      run_matched[k] = (k + LANES - 1 < DIAGONALS) ? run[k+LANES-1] : 1'b1;
+    end
+    carry_event = run_matched & end_allowed_matched;
+    carry_event[0] = 1'b0;
   end
 
   assign lane0_close = in_range[0] & is_dash[0] & pass_search;
@@ -230,8 +254,8 @@ module bank_slice #(
   logic [LANES-1:0]        start_close;
   logic [LANES-1:0]        start_event;
 
-  assign start_end_allowed = (end_allowed >> bank_length) >> 1;
-  assign start_close = (is_dash >> bank_length) >> 1;
+  assign start_end_allowed = end_allowed >> start_shift;
+  assign start_close = is_dash >> start_shift;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -242,46 +266,58 @@ module bank_slice #(
 
   // Find delimiters still open at the last lane
   logic                    last_tail;
-  logic [END_LANES-1:0]    carry_alive;
+  logic [MATCHED+LANES-1:0] row_inside;
+  logic [MATCHED+LANES-1:0] row_tail;
+  logic [MATCHED-1:0]      carry_inside;
+  logic [MATCHED-1:0]      carry_tail;
+  logic [LANES-1:0]        start_inside_last;
+  logic [LANES-1:0]        start_tail_last;
+  logic [MATCHED-1:0]      carry_alive;
   logic [LANES-1:0]        start_alive;
-  logic                    free_alive;
-  logic [6:0]              free_end;
+  logic [LANES-1:4]        free_alive;
   logic [3:0]              prefix_alive;
-  logic [6:0]              end_base;
 
+  assign last_tail = |(pass_last_hot & (is_dash | is_cr));
+
+  // Mark the rows of the boundary and the row of the first tail byte
   always_comb begin
-    last_tail = 1'b0;
-    for (int t = 0; t < LANES; t++) begin
-      if (t == int'(pass_count) - 1) begin
-        last_tail = is_dash[t] | is_cr[t];
-      end
+    row_inside = '0;
+    row_tail = '0;
+    for (int b = 0; b < BYTES; b++) begin
+      row_inside[b] = ~row_unused[b];
+      row_tail[b] = row_unused[b] & (b == 0 || ~row_unused[(b + BYTES - 1) % BYTES]);
     end
+    row_tail[BYTES] = ~row_unused[BYTES-1];
   end
 
-  // Keep every open delimiter in an event-only pass, so that the pass leaves its carry unchanged
-  always_comb begin
-    for (int e = 0; e < END_LANES; e++) begin
-      carry_alive[e] = pass_pending
-                     | (run_by_end[e] & (e > int'(pass_count) || (e == int'(pass_count) && last_tail)));
-    end
-  end
-
-  assign end_base = bank_length + 7'd1 - 7'(pass_count);
+  // Look up the row in the last lane, which is k+last for a carried delimiter
+  // and last-j for a start in lane j
+  assign carry_inside = MATCHED'(row_inside >> pass_last);
+  assign carry_tail = MATCHED'(row_tail >> pass_last);
 
   always_comb begin
-    free_alive = 1'b0;
-    free_end = 7'd0;
     for (int j = 0; j < LANES; j++) begin
-      start_alive[j] = run[LANES-1-j]
-                     & (j + int'(bank_length) + 1 > int'(pass_count)
-                        || (j + int'(bank_length) + 1 == int'(pass_count) && last_tail));
-      if (j >= 4 && start_alive[j] && start_inside[j]) begin
-        free_alive = 1'b1;
-        free_end = free_end | (end_base + 7'(j));
-      end
+      start_inside_last[j] = row_inside[LANES-1-j];
+      start_tail_last[j] = row_tail[LANES-1-j];
     end
   end
 
+  // A delimiter stays open when its last lane holds a boundary byte, or the first tail byte
+  always_comb begin
+    logic [LANES-1:0] inside_shifted;
+    logic [LANES-1:0] tail_shifted;
+    inside_shifted = start_inside_last >> (4'(LANES - 1) - pass_last);
+    tail_shifted = start_tail_last >> (4'(LANES - 1) - pass_last);
+    for (int k = 0; k < MATCHED; k++) begin
+      carry_alive[k] = pass_pending | (run_matched[k] & (carry_inside[k] | (carry_tail[k] & last_tail)));
+    end
+    carry_alive[0] = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      start_alive[j] = run[LANES-1-j] & (inside_shifted[j] | (tail_shifted[j] & last_tail));
+    end
+  end
+
+  assign free_alive = start_alive[LANES-1:4] & start_inside[LANES-1:4];
   assign prefix_alive = start_alive[3:0] & start_carried;
 
   // Prefix state at the last lane for each carried prefix state
@@ -349,20 +385,17 @@ module bank_slice #(
 
   // C registers
   logic                    match_valid;
-  logic                    match_clear;
-  logic                    match_restore;
+  logic [4:0]              match_count;
   logic [4:0]              match_shift;
   logic [6:0]              match_length;
-  logic [6:0]              match_end_base;
-  logic [LANES-1:0]        match_carry_event;
+  logic [MATCHED-1:0]      match_carry_event;
   logic                    match_lane0_close;
   logic                    match_lane0_open;
   logic [LANES-1:0]        match_dash;
   logic [LANES-1:0]        match_start_event;
   logic [LANES-1:0]        match_start_close;
-  logic [END_LANES-1:0]    match_carry_alive;
-  logic                    match_free_alive;
-  logic [6:0]              match_free_end;
+  logic [MATCHED-1:0]      match_carry_alive;
+  logic [LANES-1:4]        match_free_alive;
   logic [3:0]              match_prefix_alive;
   logic [4:0][2:0]         match_prefix_next;
   logic [LANES-1:0][7:0]   match_data;
@@ -376,11 +409,9 @@ module bank_slice #(
   end
 
   always_ff @(posedge clk) begin
-    match_clear <= pass_clear;
-    match_restore <= pass_restore;
+    match_count <= pass_count;
     match_shift <= pass_pending ? 5'd0 : pass_count;
     match_length <= bank_length;
-    match_end_base <= end_base;
     match_carry_event <= carry_event;
     match_lane0_close <= lane0_close;
     match_lane0_open <= lane0_open;
@@ -389,44 +420,27 @@ module bank_slice #(
     match_start_close <= start_close;
     match_carry_alive <= carry_alive;
     match_free_alive <= free_alive;
-    match_free_end <= free_end;
     match_prefix_alive <= prefix_alive;
     match_prefix_next <= prefix_next;
     match_data <= pass_data;
   end
 
-  // Select the carry of the pass in M
+  // The carry register already holds the carry of the pass in M
   logic                    match_live;
-  logic                    open_in;
-  logic [6:0]              end_in;
-  logic [2:0]              prefix_in;
   logic [4:0]              prefix_hot;
 
   assign match_live = match_valid & ~flush;
   assign m_valid = match_live;
 
   always_comb begin
-    if (match_clear) begin
-      open_in = 1'b0;
-      end_in = 7'd0;
-      prefix_in = 3'd0;
-    end else if (match_restore) begin
-      open_in = snapshot_open;
-      end_in = snapshot_end;
-      prefix_in = snapshot_prefix;
-    end else begin
-      open_in = carry_open;
-      end_in = carry_end;
-      prefix_in = carry_prefix;
-    end
     for (int p = 0; p <= 4; p++) begin
-      prefix_hot[p] = prefix_in == 3'(p);
+      prefix_hot[p] = carry_prefix == 3'(p);
     end
   end
 
-  // An open delimiter ends before any delimiter that starts in the beat, and a carried prefix before a free start
-  logic [LANES-1:0]        carry_event_lane;
+  // A carried delimiter ends before any that starts in the beat, and a carried prefix before a free start
   logic                    carry_fire;
+  logic [3:0]              carry_lane;
   logic                    carry_close;
   logic                    prefix_fire;
   logic [3:0]              prefix_lane;
@@ -437,10 +451,11 @@ module bank_slice #(
   logic                    free_close;
 
   always_comb begin
-    carry_event_lane = match_carry_event;
-    carry_event_lane[0] = prefix_hot[1] ? match_lane0_open : match_lane0_close;
-    carry_fire = open_in & (end_in[6:4] == 3'd0) & carry_event_lane[end_in[3:0]];
-    carry_close = match_dash[end_in[3:0]];
+    carry_fire = bank_select(carry_bank_hot, match_carry_event)
+               | ((carry_bank == match_length + 7'd1)
+                  & (prefix_hot[1] ? match_lane0_open : match_lane0_close));
+    carry_lane = 4'(match_length + 7'd1 - carry_bank);
+    carry_close = match_dash[carry_lane];
 
     prefix_fire = 1'b0;
     prefix_lane = 4'd0;
@@ -456,7 +471,8 @@ module bank_slice #(
     free_lane = 4'd0;
     free_close = 1'b0;
     for (int j = 4; j < LANES; j++) begin
-      free_first[j] = match_start_event[j] & ~|(match_start_event[LANES-1:4] & (LANES-4)'((1 << (j - 4)) - 1));
+      free_first[j] = match_start_event[j]
+                    & ~|(match_start_event[LANES-1:4] & (LANES-4)'((1 << (j - 4)) - 1));
       free_lane = free_lane | (free_first[j] ? 4'(match_length + 7'(j) + 7'd1) : 4'd0);
       free_close = free_close | (free_first[j] & match_start_close[j]);
     end
@@ -467,7 +483,7 @@ module bank_slice #(
   always_comb begin
     win_valid = match_live & (carry_fire | prefix_fire | free_fire);
     if (carry_fire) begin
-      win_lane = end_in[3:0];
+      win_lane = carry_lane;
       win_close = carry_close;
     end else if (prefix_fire) begin
       win_lane = prefix_lane;
@@ -479,24 +495,22 @@ module bank_slice #(
   end
 
   // Carry at the last lane
-  logic [127:0]            alive_by_end;
   logic                    carry_continues;
   logic                    prefix_continues;
-  logic [6:0]              prefix_end;
-  logic                    open_out;
-  logic [6:0]              end_out;
+  logic [4:0]              prefix_bank;
+  logic [4:0]              free_bank;
+  logic [6:0]              bank_out;
   logic [2:0]              prefix_out;
 
-  assign alive_by_end = 128'(match_carry_alive);
-  assign carry_continues = open_in & alive_by_end[end_in];
+  assign carry_continues = bank_select(carry_bank_hot, match_carry_alive);
 
   always_comb begin
     prefix_continues = 1'b0;
-    prefix_end = 7'd0;
+    prefix_bank = 5'd0;
     for (int j = 0; j < 4; j++) begin
       if (prefix_hot[4-j]) begin
         prefix_continues = match_prefix_alive[j];
-        prefix_end = match_end_base + 7'(j);
+        prefix_bank = match_count - 5'(j);
       end
     end
     prefix_out = 3'd0;
@@ -505,50 +519,87 @@ module bank_slice #(
     end
   end
 
+  // At most one boundary started in the beat is still open at its last lane
   always_comb begin
-    open_out = carry_continues | prefix_continues | match_free_alive;
+    free_bank = 5'd0;
+    for (int j = 4; j < LANES; j++) begin
+      free_bank = free_bank | (match_free_alive[j] ? match_count - 5'(j) : 5'd0);
+    end
+  end
+
+  always_comb begin
     if (carry_continues) begin
-      end_out = end_in - 7'(match_shift);
+      bank_out = carry_bank + 7'(match_shift);
     end else if (prefix_continues) begin
-      end_out = prefix_end;
+      bank_out = 7'(prefix_bank);
     end else begin
-      end_out = match_free_end;
+      bank_out = 7'(free_bank);
     end
   end
 
   // Carry and snapshot registers
+  logic                    pass_live;
+  logic [6:0]              snapshot_bank_next;
+  logic [16:0]             snapshot_bank_hot_next;
+  logic [2:0]              snapshot_prefix_next;
+
+  assign pass_live = pass_valid & ~flush;
+
+  always_comb begin
+    if (match_live) begin
+      snapshot_bank_next = carry_bank;
+      snapshot_bank_hot_next = carry_bank_hot;
+      snapshot_prefix_next = carry_prefix;
+    end else begin
+      snapshot_bank_next = snapshot_bank;
+      snapshot_bank_hot_next = snapshot_bank_hot;
+      snapshot_prefix_next = snapshot_prefix;
+    end
+  end
+
+  // Load the carry of the pass that enters M, from the snapshot for a replay and empty for a message start
   always_ff @(posedge clk) begin
     if (rst) begin
-      carry_open <= 1'b0;
-      carry_end <= 7'd0;
+      carry_bank <= 7'd0;
+      carry_bank_hot <= bank_decode(7'd0);
       carry_prefix <= 3'd0;
-      snapshot_open <= 1'b0;
-      snapshot_end <= 7'd0;
+      snapshot_bank <= 7'd0;
+      snapshot_bank_hot <= bank_decode(7'd0);
       snapshot_prefix <= 3'd0;
     end else if (context_load) begin
-      carry_open <= context_in[10];
-      carry_end <= context_in[9:3];
+      carry_bank <= context_in[9:3];
+      carry_bank_hot <= bank_decode(context_in[9:3]);
       carry_prefix <= context_in[2:0];
-      snapshot_open <= context_in[10];
-      snapshot_end <= context_in[9:3];
+      snapshot_bank <= context_in[9:3];
+      snapshot_bank_hot <= bank_decode(context_in[9:3]);
       snapshot_prefix <= context_in[2:0];
     end else begin
-      if (match_live) begin
-        carry_open <= open_out;
-        carry_end <= end_out;
+      snapshot_bank <= snapshot_bank_next;
+      snapshot_bank_hot <= snapshot_bank_hot_next;
+      snapshot_prefix <= snapshot_prefix_next;
+      if (pass_live & pass_clear) begin
+        carry_bank <= 7'd0;
+        carry_bank_hot <= bank_decode(7'd0);
+        carry_prefix <= 3'd0;
+      end else if (pass_live & pass_restore) begin
+        carry_bank <= snapshot_bank_next;
+        carry_bank_hot <= snapshot_bank_hot_next;
+        carry_prefix <= snapshot_prefix_next;
+      end else if (match_live) begin
+        carry_bank <= bank_out;
+        carry_bank_hot <= bank_decode(bank_out);
         carry_prefix <= prefix_out;
-        snapshot_open <= open_in;
-        snapshot_end <= end_in;
-        snapshot_prefix <= prefix_in;
       end
       if (fresh) begin
-        carry_open <= 1'b0;
-        snapshot_open <= 1'b0;
+        carry_bank <= 7'd0;
+        carry_bank_hot <= bank_decode(7'd0);
+        snapshot_bank <= 7'd0;
+        snapshot_bank_hot <= bank_decode(7'd0);
       end
     end
   end
 
-  assign context_out = {1'b0, carry_open, carry_end, carry_prefix};
+  assign context_out = {2'b00, carry_bank, carry_prefix};
 
   // Window of the pass in A
   logic [LANES-1:0][7:0]   apply_data;
@@ -578,19 +629,30 @@ module bank_slice #(
   // Stack group
   logic [4:0][127:0]       stack_read_data;
   logic [4:0][127:0]       stack_write_data;
+  logic                    swapped;
   logic                    read_any;
   logic                    write_any;
   logic [BYTES-1:0][7:0]   read_bytes;
   logic [6:0]              read_length;
 
+  // Write the bank in the cycle after a push's swap, where the collected boundary now sits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swapped <= 1'b0;
+    end else begin
+      swapped <= bank_swap;
+    end
+  end
+
   assign read_any = stack_read | stack_read_state;
   assign write_any = stack_write | stack_write_state;
 
+  // Write the part state alone with the bank's own last bytes, because the macros have no write mask
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      stack_write_data[i] = staging_merged[16*i +: 16];
+      stack_write_data[i] = swapped ? bank[16*i +: 16] : staging_merged[16*i +: 16];
     end
-    if (stack_write) begin
+    if (stack_write && !swapped) begin
       stack_write_data[4] = {6'd0, part_state_write, staging_length_merged, staging_merged[69:64]};
     end else begin
       stack_write_data[4] = {6'd0, part_state_write, bank_length, bank[69:64]};
@@ -671,16 +733,16 @@ module bank_slice #(
     end
   end
 
+  assign length_next = (bank_swap | bank_from_staging) ? staging_length_merged : read_length;
+
   // An empty length finds nothing, so the slice is quiet before its first load
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_length <= 7'd0;
       staging_length <= 7'd0;
     end else begin
-      if (bank_swap | bank_from_staging) begin
-        bank_length <= staging_length_merged;
-      end else if (bank_from_read) begin
-        bank_length <= read_length;
+      if (bank_swap | bank_from_staging | bank_from_read) begin
+        bank_length <= length_next;
       end
       if (bank_swap) begin
         staging_length <= bank_length;
@@ -689,6 +751,35 @@ module bank_slice #(
       end else begin
         staging_length <= staging_length_merged;
       end
+    end
+  end
+
+  // Decode the length at load, which keeps it out of the compare path
+  logic [9:0]              group_above;
+  logic [9:0]              group_at;
+  logic [7:0]              byte_reached;
+
+  always_comb begin
+    for (int g = 0; g < 10; g++) begin
+      group_above[g] = g > int'(length_next[6:3]);
+      group_at[g] = g == int'(length_next[6:3]);
+    end
+    for (int r = 0; r < 8; r++) begin
+      byte_reached[r] = r >= int'(length_next[2:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_unused <= '1;
+      bank_present <= 1'b0;
+      start_shift <= 7'd1;
+    end else if (bank_swap | bank_from_staging | bank_from_read) begin
+      for (int b = 0; b < BYTES; b++) begin
+        row_unused[b] <= group_above[b / 8] | (group_at[b / 8] & byte_reached[b % 8]);
+      end
+      bank_present <= length_next != 7'd0;
+      start_shift <= length_next + 7'd1;
     end
   end
 

@@ -24,22 +24,16 @@ module descriptor_buffer (
   logic [127:0] read_data;
   logic [2:0]   stage_space;
 
-  logic [STAGES-1:0] stage_valid;
+  // Output ring: the head register is at the port, arrivals go to the tail
+  logic [1:0]        stage_count;
+  logic              output_valid;
+  logic [STAGES-1:0] head;
+  logic [STAGES-1:0] tail;
   logic [127:0]      stage_data [STAGES];
-  logic [STAGES:0]   padded_valid;
-  logic [127:0]      padded_data [STAGES+1];
-  logic [STAGES-1:0] shifted_valid;
-  logic [127:0]      shifted_data [STAGES];
-  logic [STAGES-1:0] arrive;
   logic              pop;
 
   // Count stage entries and the read in flight
-  always_comb begin
-    stage_space = 3'(STAGES) - {2'b00, read_pending};
-    for (int i = 0; i < STAGES; i++) begin
-      stage_space = stage_space - {2'b00, stage_valid[i]};
-    end
-  end
+  assign stage_space = 3'(STAGES) - {2'b00, read_pending} - {1'b0, stage_count};
 
   // Read only in cycles without a write, and only into reserved stage space
   assign read_issue = !descriptor_valid && memory_count != 9'd0 && stage_space != 3'd0;
@@ -90,44 +84,48 @@ module descriptor_buffer (
     end
   end
 
-  // Shift the stage queue on a handshake and append the read data
-  assign pop = stage_valid[0] & m_desc_tready;
-
-  always_comb begin
-    padded_valid = {1'b0, stage_valid};
-    for (int i = 0; i < STAGES; i++) begin
-      padded_data[i] = stage_data[i];
-    end
-    padded_data[STAGES] = read_data;
-    for (int i = 0; i < STAGES; i++) begin
-      shifted_valid[i] = pop ? padded_valid[i + 1] : padded_valid[i];
-      shifted_data[i] = pop ? padded_data[i + 1] : padded_data[i];
-    end
-    arrive[0] = read_pending & ~shifted_valid[0];
-    for (int i = 1; i < STAGES; i++) begin
-      arrive[i] = read_pending & ~shifted_valid[i] & shifted_valid[i - 1];
-    end
-  end
-
+  // Write the read data at the tail
+  //
+  // Space was reserved when the read was issued, so the tail is free. The
+  // stage registers never shift, which keeps m_desc_tready off their enables.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= '0;
-    end else begin
-      for (int i = 0; i < STAGES; i++) begin
-        stage_valid[i] <= shifted_valid[i] | arrive[i];
+    for (int i = 0; i < STAGES; i++) begin
+      if (read_pending && tail[i]) begin
+        stage_data[i] <= read_data;
       end
     end
   end
 
+  // Advance the head on a handshake
+  assign pop = output_valid & m_desc_tready;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < STAGES; i++) begin
-      stage_data[i] <= arrive[i] ? read_data : shifted_data[i];
+    if (rst) begin
+      head <= STAGES'(1);
+      tail <= STAGES'(1);
+      stage_count <= 2'd0;
+      output_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        head <= {head[STAGES-2:0], head[STAGES-1]};
+      end
+      if (read_pending) begin
+        tail <= {tail[STAGES-2:0], tail[STAGES-1]};
+      end
+      stage_count <= stage_count + 2'(read_pending) - 2'(pop);
+      output_valid <= read_pending | (pop ? stage_count[1] : output_valid);
     end
   end
 
-  // Drive the output register
-  assign m_desc_tdata = stage_data[0];
-  assign m_desc_tvalid = stage_valid[0] & ~rst;
+  // Drive the output from the head register
+  always_comb begin
+    m_desc_tdata = '0;
+    for (int i = 0; i < STAGES; i++) begin
+      m_desc_tdata = m_desc_tdata | (head[i] ? stage_data[i] : 128'd0);
+    end
+  end
+
+  assign m_desc_tvalid = output_valid & ~rst;
 
   // Register level, credit and the handshake count
   // Credit counts memory space alone, because every write goes to the memory and the
@@ -138,7 +136,7 @@ module descriptor_buffer (
       credit_ok <= 1'b0;
       count_descriptor <= 1'b0;
     end else begin
-      level <= memory_count + 9'(read_pending) + 9'(stage_valid[0]) + 9'(stage_valid[1]) + 9'(stage_valid[2]);
+      level <= memory_count + 9'(read_pending) + 9'(stage_count);
       credit_ok <= memory_count_next <= 9'(DEPTH - 2);
       count_descriptor <= pop;
     end

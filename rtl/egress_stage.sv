@@ -30,8 +30,13 @@ module egress_stage #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   entry_count;
   logic             entry_read;
+
+  // Output pair: the register at the port (head) and the one behind it
+  logic             head;
   logic             output_valid;
-  logic [WIDTH-1:0] output_beat;
+  logic             second_valid;
+  logic [WIDTH-1:0] pair [2];
+  logic             fill_index;
   logic             pop;
 
   // Register the beat from the action stage
@@ -49,15 +54,20 @@ module egress_stage #(
     end
   end
 
-  // Move the oldest entry into the output register when it is free
-  assign pop = output_valid & m_axis_tready;
-  assign entry_read = entry_count != '0 && (!output_valid || m_axis_tready);
-
   always_ff @(posedge clk) begin
     if (write_valid) begin
       entry[write_pointer] <= write_beat;
     end
   end
+
+  // Refill the pair from registered state alone
+  //
+  // m_axis_tready arrives late, so it only moves the head and the valid bits.
+  // A register is refilled in the cycle after it was freed, and the second
+  // register covers that cycle, so the port still moves a beat every cycle.
+  assign pop = output_valid & m_axis_tready;
+  assign entry_read = entry_count != '0 && !second_valid;
+  assign fill_index = output_valid ? ~head : head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,26 +86,30 @@ module egress_stage #(
   end
 
   always_ff @(posedge clk) begin
+    if (entry_read) begin
+      pair[fill_index] <= entry[read_pointer];
+    end
+  end
+
+  // Advance the head on a handshake
+  always_ff @(posedge clk) begin
     if (rst) begin
+      head <= 1'b0;
       output_valid <= 1'b0;
+      second_valid <= 1'b0;
       egress_release <= 1'b0;
     end else begin
-      if (entry_read) begin
-        output_valid <= 1'b1;
-      end else if (pop) begin
-        output_valid <= 1'b0;
-      end
+      head <= head ^ pop;
+      output_valid <= entry_read | (pop ? second_valid : output_valid);
+      second_valid <= ~pop & (second_valid | (entry_read & output_valid));
       egress_release <= pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_read) begin
-      output_beat <= entry[read_pointer];
-    end
-  end
-
   // Drive the east pins
+  logic [WIDTH-1:0] output_beat;
+
+  assign output_beat = head ? pair[1] : pair[0];
   assign m_axis_tdata = output_beat[127:0];
   assign m_axis_tkeep = output_beat[143:128];
   assign m_axis_tlast = output_beat[144];

@@ -63,6 +63,9 @@ module flow_control (
 
   logic          push_now;
   logic          pop_now;
+  logic          boundary_write_pending;
+  logic          boundary_write_slice;
+  logic [7:0]    boundary_write_address;
   logic          state_write_pending;
   logic          state_write_slice;
   logic [7:0]    state_write_address;
@@ -121,7 +124,7 @@ module flow_control (
 
   // Start a switch once the old flow has left M and its stack work is done
   assign switch_start = switch_request & quiet & ~switch_load & (lookup_flow == switch_flow)
-                      & ~state_write_pending & ~grandparent_read_pending;
+                      & ~boundary_write_pending & ~state_write_pending & ~grandparent_read_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,13 +238,20 @@ module flow_control (
   assign depth_up = 2'(depth + 3'd1);
   assign depth_down = 2'(depth - 3'd1);
 
-  // Queue the part state write after a push and the grandparent read after a pop
+  // Queue the stack writes after a push and the grandparent read after a pop
+  //
+  // The collected boundary is written in the cycle after the swap, from the
+  // bank register that has just taken it, so that the write data leaves
+  // registers. The part state of the level left goes to the other slice in
+  // the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
+      boundary_write_pending <= 1'b0;
       state_write_pending <= 1'b0;
       grandparent_read_pending <= 1'b0;
       grandparent_fill_pending <= 1'b0;
     end else begin
+      boundary_write_pending <= push_now;
       state_write_pending <= push_now & (depth != 3'd0);
       grandparent_read_pending <= pop_now & (depth == 3'd4);
       grandparent_fill_pending <= grandparent_read_pending;
@@ -250,6 +260,8 @@ module flow_control (
 
   always_ff @(posedge clk) begin
     if (push_now) begin
+      boundary_write_slice <= depth_up[0];
+      boundary_write_address <= {active_flow, depth_up[1]};
       state_write_slice <= depth[0];
       state_write_address <= {active_flow, depth[1]};
     end
@@ -286,15 +298,13 @@ module flow_control (
       part_state_write[slice] = 67'd0;
     end
 
-    // Push: swap in the collected boundary and store it
+    // Push: swap in the collected boundary
     //
     // Push and pop mark both banks fresh. The bank that is not reloaded has
     // just become parent or current, and it may only match boundary bytes
     // after the event lane.
     if (push_now) begin
       bank_swap[depth_up[0]] = 1'b1;
-      stack_write[depth_up[0]] = 1'b1;
-      stack_address[depth_up[0]] = {active_flow, depth_up[1]};
       fresh = 2'b11;
     end
 
@@ -306,6 +316,12 @@ module flow_control (
         stack_read_state[depth_down[0]] = 1'b1;
         stack_address[depth_down[0]] = {active_flow, depth_down[1]};
       end
+    end
+
+    // Store the pushed boundary from the bank
+    if (boundary_write_pending) begin
+      stack_write[boundary_write_slice] = 1'b1;
+      stack_address[boundary_write_slice] = boundary_write_address;
     end
 
     // Write the part state of the level left by a push
@@ -398,6 +414,8 @@ module flow_control (
       end
       assert (!((push_now || pop_now) && (switch_load || switch_fill || switch_start)))
         else $error("push or pop during a flow switch");
+      assert (!(boundary_write_pending && (push_now || pop_now || switch_start || switch_load || switch_fill)))
+        else $error("pushed boundary write meets another stack command");
       assert (!(push_now && pop_now))
         else $error("push and pop together");
       assert (!(push_now && depth == 3'd4))

@@ -129,12 +129,14 @@ module header_classifier #(
   endfunction
 
   // Progress of the alignment that starts at a lane and is open at the end of the pass
-  // Select count - i, which every keyword shares, so that no subtraction follows the match.
-  function automatic logic [4:0] open_progress(input logic [LANES-1:0] open_start, input logic [4:0] count);
+  // Select count - i, which every keyword shares and the I1 registers hold, so that only an
+  // AND-OR follows the match.
+  function automatic logic [4:0] open_progress(input logic [LANES-1:0] open_start,
+                                               input logic [LANES-1:0][4:0] remaining);
     logic [4:0] result;
     result = 5'd0;
     for (int i = 0; i < LANES; i++) begin
-      result |= open_start[i] ? count - 5'(i) : 5'd0;
+      result |= open_start[i] ? remaining[i] : 5'd0;
     end
     return result;
   endfunction
@@ -152,6 +154,15 @@ module header_classifier #(
       end
     end
     return result;
+  endfunction
+
+  // Compare a byte with a lower-case keyword character, ignoring case
+  // Setting bit 5 folds an upper-case letter without a range check, which only letters allow.
+  function automatic logic keyword_byte(input logic [7:0] data, input logic [7:0] character);
+    if (character >= "a" && character <= "z") begin
+      return (data | 8'h20) == character;
+    end
+    return data == character;
   endfunction
 
   // Check a closed length against MAX_BOUNDARY
@@ -212,6 +223,10 @@ module header_classifier #(
   logic               i1_valid;
   logic [8*LANES-1:0] i1_data;
   logic [4:0]         i1_count;
+  logic [4:0]         i1_count_keywords;
+  logic [LANES-1:0]   i1_beyond;
+  logic [LANES:0]     i1_count_is;
+  logic [LANES-1:0][4:0] i1_remaining;
   logic [4:0]         i1_start;
   logic [1:0]         i1_pending;
   logic               i1_message;
@@ -224,21 +239,36 @@ module header_classifier #(
     end
   end
 
+  // Decode the count on the way in, which takes most of its load off the register
   always_ff @(posedge clk) begin
     if (issue_valid) begin
       i1_data <= issue_data;
       i1_count <= issue_count;
+      for (int j = 0; j < LANES; j++) begin
+        i1_beyond[j] <= 5'(j) >= issue_count;
+      end
+      for (int v = 0; v <= LANES; v++) begin
+        i1_count_is[v] <= issue_count == 5'(v);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        i1_remaining[i] <= issue_count - 5'(i);
+      end
       i1_start <= issue_start;
       i1_pending <= issue_pending;
       i1_message <= issue_message;
     end
   end
 
+  // Give the keyword matchers their own copy of the count
+  // It loads in every cycle, because only a valid pass uses it, and it splits the count's load.
+  always_ff @(posedge clk) begin
+    i1_count_keywords <= issue_count;
+  end
+
   // ------------------------------------------------------------------
   // C: byte classes and keyword compares
 
   logic [LANES-1:0][7:0] lane_byte;
-  logic [LANES-1:0][7:0] folded;
   logic [LANES-1:0]      lane_valid;
   logic [LANES-1:0]      at_start;
   logic [LANES-1:0]      after_start;
@@ -259,8 +289,7 @@ module header_classifier #(
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_byte[j] = i1_data[8*j +: 8];
-      folded[j] = (lane_byte[j] >= "A" && lane_byte[j] <= "Z") ? (lane_byte[j] | 8'h20) : lane_byte[j];
-      beyond[j] = 5'(j) >= i1_count;
+      beyond[j] = i1_beyond[j];
       lane_valid[j] = 5'(j) >= i1_start && !beyond[j];
       at_start[j] = 5'(j) == i1_start && !beyond[j];
       after_start[j] = 5'(j) > i1_start && !beyond[j];
@@ -302,23 +331,23 @@ module header_classifier #(
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       for (int k = 0; k < TYPE_LENGTH; k++) begin
-        type_match[j][k] = folded[j] == TYPE_NAME[8*(TYPE_LENGTH-1-k) +: 8];
+        type_match[j][k] = keyword_byte(lane_byte[j], TYPE_NAME[8*(TYPE_LENGTH-1-k) +: 8]);
       end
       for (int k = 0; k < ENCODING_LENGTH; k++) begin
-        encoding_match[j][k] = folded[j] == ENCODING_NAME[8*(ENCODING_LENGTH-1-k) +: 8];
+        encoding_match[j][k] = keyword_byte(lane_byte[j], ENCODING_NAME[8*(ENCODING_LENGTH-1-k) +: 8]);
       end
       for (int k = 0; k < MULTIPART_LENGTH; k++) begin
-        multipart_match[j][k] = folded[j] == MULTIPART_WORD[8*(MULTIPART_LENGTH-1-k) +: 8];
+        multipart_match[j][k] = keyword_byte(lane_byte[j], MULTIPART_WORD[8*(MULTIPART_LENGTH-1-k) +: 8]);
       end
       for (int k = 0; k < BASE64_LENGTH; k++) begin
-        base64_match[j][k] = folded[j] == BASE64_WORD[8*(BASE64_LENGTH-1-k) +: 8];
+        base64_match[j][k] = keyword_byte(lane_byte[j], BASE64_WORD[8*(BASE64_LENGTH-1-k) +: 8]);
       end
       for (int k = 0; k < PRINTABLE_LENGTH; k++) begin
-        printable_match[j][k] = folded[j] == PRINTABLE_WORD[8*(PRINTABLE_LENGTH-1-k) +: 8];
+        printable_match[j][k] = keyword_byte(lane_byte[j], PRINTABLE_WORD[8*(PRINTABLE_LENGTH-1-k) +: 8]);
       end
       boundary_match[j][0] = is_separator[j];
       for (int k = 1; k < BOUNDARY_LENGTH; k++) begin
-        boundary_match[j][k] = folded[j] == BOUNDARY_WORD[8*(BOUNDARY_LENGTH-1-k) +: 8];
+        boundary_match[j][k] = keyword_byte(lane_byte[j], BOUNDARY_WORD[8*(BOUNDARY_LENGTH-1-k) +: 8]);
       end
     end
   end
@@ -340,7 +369,7 @@ module header_classifier #(
     .position_match  (type_match),
     .start_allowed   (name_start),
     .carried_allowed (carried_allowed),
-    .count           (i1_count),
+    .count           (i1_count_keywords),
     .hit             (type_hit),
     .open_start      (type_open_start),
     .complete        (type_complete),
@@ -351,7 +380,7 @@ module header_classifier #(
     .position_match  (encoding_match),
     .start_allowed   (name_start),
     .carried_allowed (carried_allowed),
-    .count           (i1_count),
+    .count           (i1_count_keywords),
     .hit             (encoding_hit),
     .open_start      (encoding_open_start),
     .complete        (encoding_complete),
@@ -380,7 +409,7 @@ module header_classifier #(
     .position_match  (multipart_match),
     .start_allowed   (lane_valid),
     .carried_allowed (carried_allowed),
-    .count           (i1_count),
+    .count           (i1_count_keywords),
     .hit             (multipart_hit),
     .open_start      (multipart_open_start),
     .complete        (multipart_complete),
@@ -391,7 +420,7 @@ module header_classifier #(
     .position_match  (base64_match),
     .start_allowed   (lane_valid),
     .carried_allowed (carried_allowed),
-    .count           (i1_count),
+    .count           (i1_count_keywords),
     .hit             (base64_hit),
     .open_start      (base64_open_start),
     .complete        (base64_complete),
@@ -402,7 +431,7 @@ module header_classifier #(
     .position_match  (printable_match),
     .start_allowed   (lane_valid),
     .carried_allowed (carried_allowed),
-    .count           (i1_count),
+    .count           (i1_count_keywords),
     .hit             (printable_hit),
     .open_start      (printable_open_start),
     .complete        (printable_complete),
@@ -413,7 +442,7 @@ module header_classifier #(
     .position_match  (boundary_match),
     .start_allowed   (lane_valid),
     .carried_allowed (carried_allowed),
-    .count           (i1_count),
+    .count           (i1_count_keywords),
     .hit             (boundary_hit),
     .open_start      (boundary_open_start),
     .complete        (boundary_complete),
@@ -622,7 +651,7 @@ module header_classifier #(
     last_return_line = 1'b0;
     last_return_start = 1'b0;
     for (int j = 0; j < LANES; j++) begin
-      if (5'(j + 1) == i1_count) begin
+      if (i1_count_is[j + 1]) begin
         last_lf = is_lf[j];
         last_return_start = is_cr[j] && at_start[j];
         if (j > 0) begin
@@ -643,20 +672,19 @@ module header_classifier #(
   logic [BOUNDARY_LENGTH-1:1] boundary_partial;
 
   always_comb begin
-    for (int v = 0; v <= LANES; v++) begin
-      count_is[v] = i1_count == 5'(v);
-    end
+    count_is = i1_count_is;
     type_partial = (TYPE_LENGTH - 1)'(open_progress_onehot(type_open_start, count_is, TYPE_LENGTH) >> 1);
     boundary_partial = (BOUNDARY_LENGTH - 1)'(open_progress_onehot(boundary_open_start, count_is, BOUNDARY_LENGTH) >> 1);
-    encoding_partial = open_progress(encoding_open_start, i1_count);
-    multipart_partial = 4'(open_progress(multipart_open_start, i1_count));
-    base64_partial = 3'(open_progress(base64_open_start, i1_count));
-    printable_partial = 4'(open_progress(printable_open_start, i1_count));
+    encoding_partial = open_progress(encoding_open_start, i1_remaining);
+    multipart_partial = 4'(open_progress(multipart_open_start, i1_remaining));
+    base64_partial = 3'(open_progress(base64_open_start, i1_remaining));
+    printable_partial = 4'(open_progress(printable_open_start, i1_remaining));
   end
 
   // C registers
   logic                           c_valid;
   logic                           c_event_only;
+  logic                           c_message_start;
   logic                           c_carried_allowed;
   logic [4:0]                     c_count;
   logic [3:0]                     c_start_lane;
@@ -712,6 +740,7 @@ module header_classifier #(
 
   always_ff @(posedge clk) begin
     c_event_only <= event_only;
+    c_message_start <= message_start;
     c_carried_allowed <= carried_allowed;
     c_count <= i1_count;
     c_start_lane <= i1_start[3:0];
@@ -896,7 +925,6 @@ module header_classifier #(
   logic       boundary_valid;
   logic       boundary_oversize;
   logic [4:0] carried_first;
-  logic [3:0] carried_lane;
   logic [4:0] new_first_lane;
 
   assign value_search = carry_q.boundary_state == VALUE_SEARCH;
@@ -909,12 +937,10 @@ module header_classifier #(
   always_comb begin
     carried_outcome = '0;
     carried_first = 5'd0;
-    carried_lane = 4'd0;
     for (int c = 1; c < BOUNDARY_LENGTH; c++) begin
       if (boundary_done_at[c]) begin
         carried_outcome |= c_first_outcome[BOUNDARY_LENGTH - c];
         carried_first |= 5'(BOUNDARY_LENGTH - c);
-        carried_lane |= 4'(BOUNDARY_LENGTH - 1 - c);
       end
     end
   end
@@ -1072,24 +1098,27 @@ module header_classifier #(
   // ------------------------------------------------------------------
   // A: collection controls
 
-  logic       a_valid;
-  logic       a_collect;
-  logic       a_new;
-  logic [3:0] a_hit_lane;
-  logic [4:0] a_bytes;
-  logic [6:0] a_before;
-  logic [6:0] a_full_length;
-  logic [7:0] a_offset;
-  logic [4:0] a_first_lane;
-  logic [5:0] a_value_end;
-  logic [3:0] a_rotate;
-  logic [2:0] a_chunk;
-  logic       a_room;
-  logic       a_multipart;
-  logic       a_oversize;
-  logic [6:0] value_before;
-  logic [4:0] value_lane;
-  logic [4:0] value_bytes;
+  logic        a_valid;
+  logic        a_message;
+  logic [2:0]  a_depth;
+  logic [5:0]  a_value_end;
+  logic        a_collect_a;
+  logic        a_collect_b;
+  logic [31:0] a_enable;
+  logic [6:0]  a_length;
+  logic [3:0]  a_rotate;
+  logic [2:0]  a_chunk;
+  logic        a_multipart;
+  logic        a_oversize;
+  logic [6:0]  value_before;
+  logic [4:0]  value_lane;
+  logic [4:0]  value_bytes;
+  logic [4:0]  window_end;
+  logic [2:0]  value_chunk;
+  logic        value_room;
+  logic [31:0] value_enable;
+  logic        value_collect;
+  logic [2:0]  pass_depth;
 
   assign value_before = value_continues ? carry_q.boundary_length : 7'd0;
   always_comb begin
@@ -1105,87 +1134,69 @@ module header_classifier #(
     end
   end
 
+  // Enable the value's bytes on their staging lanes
+  //
+  // Every lane of the pass is written, also past an event lane. An applied
+  // event restarts the carry with no value, and only a new value, written
+  // from its first byte with its own length, can later be pushed, so bytes
+  // after the event are never used. This keeps act_lane off the write path.
+  assign window_end = {1'b0, value_before[3:0]} + value_bytes;
+  assign value_chunk = (value_before[6:4] > 3'd4) ? 3'd4 : value_before[6:4];
+  assign value_room = value_before < 7'd70;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      value_enable[b] = value_room && 5'(b) >= {1'b0, value_before[3:0]} && 5'(b) < window_end
+                        && {value_chunk, 4'd0} + 7'(b) < 7'd70;
+    end
+  end
+
+  assign value_collect = searching && c_any_lane && (value_new || value_first || value_continues);
+
+  // Predict the depth that the pass sees in A
+  // A pass ahead in A that changes the depth by an event also flushes this one, so only its
+  // message start, which clears the depth without a flush, needs to be seen here.
+  assign pass_depth = (a_valid && a_message) ? 3'd0 : depth;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
-      a_collect <= 1'b0;
-      a_new <= 1'b0;
+      a_collect_a <= 1'b0;
+      a_collect_b <= 1'b0;
     end else begin
       a_valid <= live;
-      a_collect <= searching && c_any_lane && (value_new || value_first || value_continues);
-      a_new <= value_new;
+      a_collect_a <= value_collect && (pass_depth == 3'd1 || pass_depth == 3'd3);
+      a_collect_b <= value_collect && (pass_depth == 3'd0 || pass_depth == 3'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    a_hit_lane <= start_carried ? carried_lane : c_boundary_prefix_lane;
-    a_bytes <= value_bytes;
-    a_before <= value_before;
-    a_full_length <= saturate_add(value_before, value_bytes);
-    a_offset <= {1'b0, value_before} - {3'd0, value_lane};
-    a_first_lane <= value_lane;
+    a_message <= c_message_start;
+    a_depth <= pass_depth;
     a_value_end <= {1'b0, value_lane} + {1'b0, value_bytes};
+    a_enable <= value_enable;
+    a_length <= saturate_add(value_before, value_bytes);
     a_rotate <= value_before[3:0] - value_lane[3:0];
-    a_chunk <= (value_before[6:4] > 3'd4) ? 3'd4 : value_before[6:4];
-    a_room <= value_before < 7'd70;
+    a_chunk <= value_chunk;
     a_multipart <= multipart_next;
     a_oversize <= boundary_oversize;
   end
 
-  // Keep the lanes up to the event lane, moved onto their staging bytes
-  logic             applied;
-  logic [4:0]       reach;
-  logic             collect_ok;
-  logic [LANES-1:0] lane_allowed;
-  logic [LANES-1:0] byte_allowed;
-  logic [4:0]       window_end;
-  logic [31:0]      enable;
-  logic [6:0]       length_after;
+  // Send the write to the slice that takes the next push
+  logic applied;
 
   assign applied = act_valid && !act_wait && a_valid;
-  assign reach = act_event ? act_lane + 5'd1 : 5'(LANES);
-  assign collect_ok = applied && a_collect && (!a_new || {1'b0, a_hit_lane} < reach);
-  assign window_end = {1'b0, a_before[3:0]} + a_bytes;
 
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      lane_allowed[j] = 5'(j) < reach;
-    end
-    for (int k = 0; k < LANES; k++) begin
-      byte_allowed[k] = lane_allowed[4'(k) - a_rotate];
-    end
-    for (int b = 0; b < 32; b++) begin
-      enable[b] = a_room && 5'(b) >= {1'b0, a_before[3:0]} && 5'(b) < window_end
-                  && {a_chunk, 4'd0} + 7'(b) < 7'd70 && byte_allowed[b % LANES];
-    end
-  end
-
-  // Cut the length at the event lane
-  // Lane j carries boundary byte offset + j, so the length after the lanes below reach is
-  // offset + reach whenever the cut falls inside the value.
-  always_comb begin
-    logic [7:0] cut;
-    cut = a_offset + {3'd0, reach};
-    if (reach <= a_first_lane) begin
-      length_after = a_before;
-    end else if ({1'b0, reach} >= a_value_end) begin
-      length_after = a_full_length;
-    end else begin
-      length_after = cut[7] ? 7'h7f : cut[6:0];
-    end
-  end
-
-  // Send the write to the slice that takes the next push
-  assign collect_a_valid = collect_ok && (depth == 3'd1 || depth == 3'd3);
-  assign collect_b_valid = collect_ok && (depth == 3'd0 || depth == 3'd2);
+  assign collect_a_valid = a_collect_a && !act_wait;
+  assign collect_b_valid = a_collect_b && !act_wait;
   assign collect_a_rotate = a_rotate;
   assign collect_b_rotate = a_rotate;
   assign collect_a_chunk = a_chunk;
   assign collect_b_chunk = a_chunk;
-  assign collect_a_enable = enable;
-  assign collect_b_enable = enable;
-  assign collect_a_length = length_after;
-  assign collect_b_length = length_after;
+  assign collect_a_enable = a_enable;
+  assign collect_b_enable = a_enable;
+  assign collect_a_length = a_length;
+  assign collect_b_length = a_length;
 
   // Count a rejected boundary when its header end applies
   assign count_oversize = applied && act_event && act_kind == KIND_HEADER_END && a_multipart && a_oversize
@@ -1202,6 +1213,11 @@ module header_classifier #(
         else $error("action without a flush");
       assert (act_valid == a_valid)
         else $error("pass in A differs from the resolver's");
+      assert (!a_valid || a_depth == depth)
+        else $error("depth predicted for the pass in A is %0d, the tracker has %0d", a_depth, depth);
+      assert (!(applied && act_event && act_kind == KIND_HEADER_END && (a_collect_a || a_collect_b))
+              || a_value_end <= {1'b0, act_lane})
+        else $error("boundary bytes collected past the header end at lane %0d", act_lane);
       assert (!context_load || context_in[63:CARRY_BITS] == '0)
         else $error("reserved classifier context bits set");
       assert (!(searching && !c_carried_allowed)

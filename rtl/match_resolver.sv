@@ -277,7 +277,7 @@ module match_resolver #(
   // Work out the pass for each possible first event
   //
   // Each source gets its whole action ahead of the lane comparison, so the
-  // late winners only pass the comparators and a final select.
+  // late winners only pass the comparators and a final AND-OR.
   function automatic action_t lane_action(
     input logic [3:0] lane,
     input logic       close,
@@ -334,49 +334,48 @@ module match_resolver #(
                            hdr_lane == m_last_lane, push_header, drop_header);
   end
 
-  // Qualify the winners
+  // Qualify the winners with the enables registered at C
+  logic enable_a;
+  logic enable_b;
+  logic enable_h;
   logic valid_a;
   logic valid_b;
   logic valid_h;
-  logic lane_event;
 
-  assign valid_a    = win_valid_a & m_enable_a & live;
-  assign valid_b    = win_valid_b & m_enable_b & live;
-  assign valid_h    = hdr_valid & m_enable_header & live;
-  assign lane_event = valid_a | valid_b | valid_h;
+  assign enable_a = m_enable_a & live;
+  assign enable_b = m_enable_b & live;
+  assign enable_h = m_enable_header & live;
+  assign valid_a  = win_valid_a & enable_a;
+  assign valid_b  = win_valid_b & enable_b;
+  assign valid_h  = hdr_valid & enable_h;
 
-  // Order the lanes
-  logic a_before_b;
-  logic b_before_a;
+  // Order the lanes straight from the winners
+  // The tie between the banks is folded into the compare as a low bit, set for the current bank,
+  // so that no select follows it. The header end loses a tie with either bank.
+  logic a_first;
   logic h_before_a;
   logic h_before_b;
-  logic pick_a;
-  logic pick_b;
-  logic pick_h;
 
-  assign a_before_b = win_lane_a < win_lane_b;
-  assign b_before_a = win_lane_b < win_lane_a;
+  assign a_first    = {win_lane_a, 1'b0} < {win_lane_b, ~m_current_is_b};
   assign h_before_a = hdr_lane < win_lane_a;
   assign h_before_b = hdr_lane < win_lane_b;
 
-  // Pick the first event, the current bank winning ties
-  assign pick_a = valid_a
-                & (~valid_b | (m_current_is_b ? a_before_b : ~b_before_a))
-                & (~valid_h | ~h_before_a);
-  assign pick_b = valid_b
-                & (~valid_a | (m_current_is_b ? ~a_before_b : b_before_a))
-                & (~valid_h | ~h_before_b);
-  assign pick_h = valid_h
-                & (~valid_a | h_before_a)
-                & (~valid_b | h_before_b);
-
-  // Select the action of the first event
+  // Select the action of the first event in one AND-OR
+  logic    pick_a;
+  logic    pick_b;
+  logic    pick_h;
+  logic    pick_none;
   action_t next_action;
+
+  assign pick_a    = valid_a & (~valid_b | a_first) & (~valid_h | ~h_before_a);
+  assign pick_b    = valid_b & (~valid_a | ~a_first) & (~valid_h | ~h_before_b);
+  assign pick_h    = valid_h & (~valid_a | h_before_a) & (~valid_b | h_before_b);
+  assign pick_none = ~valid_a & ~valid_b & ~valid_h;
 
   assign next_action = ({$bits(action_t){pick_a}} & action_a)
                      | ({$bits(action_t){pick_b}} & action_b)
                      | ({$bits(action_t){pick_h}} & action_h)
-                     | ({$bits(action_t){~lane_event}} & quiet_action);
+                     | ({$bits(action_t){pick_none}} & quiet_action);
 
   // Register the action
   always_ff @(posedge clk) begin

@@ -134,6 +134,19 @@ module part_tracker (
   // Hold the offset of the beat's first byte until the beat commits
   assign beat_base = message_start ? 24'd0 : offset;
 
+  // Add the lane and count to the stored offset ahead of the message start select
+  logic [5:0]  lane_next;
+  logic [23:0] offset_event;
+  logic [23:0] offset_beat;
+  logic [23:0] after_event;
+  logic [23:0] after_beat;
+
+  assign lane_next    = {1'b0, act_lane} + 6'd1;
+  assign offset_event = offset + 24'(lane_next);
+  assign offset_beat  = offset + 24'(act_count);
+  assign after_event  = message_start ? 24'(lane_next) : offset_event;
+  assign after_beat   = message_start ? 24'(act_count) : offset_beat;
+
   assign part_open     = base_part[PART_OPEN];
   assign part_ended    = base_part[PART_ENDED];
   assign part_multi    = base_part[PART_MULTI];
@@ -188,55 +201,83 @@ module part_tracker (
   logic        kind_parent;
   logic        kind_abort_pop;
   logic        use_bank_b;
-  logic [7:0]  back_a;
-  logic [7:0]  back_b;
   logic [23:0] delimiter_end_a;
   logic [23:0] delimiter_end_b;
-  logic [23:0] delimiter_end;
-  logic [23:0] after_event;
-  logic [23:0] after_beat;
+  logic        end_from_a;
+  logic        end_from_b;
+  logic        end_from_abort;
   logic [23:0] end_offset;
 
   assign kind_parent    = act_kind == KIND_PARENT_OPEN || act_kind == KIND_PARENT_CLOSE;
   assign kind_abort_pop = act_kind == KIND_ABORT_POP;
   assign use_bank_b     = level[0] ^ kind_parent;
-  assign after_event    = beat_base + 24'(act_lane) + 24'd1;
-  assign after_beat     = beat_base + 24'(act_count);
 
-  // Add both banks' reach and select late, off the kind decode
-  assign back_a          = {3'd0, act_lane} + reach_a;
-  assign back_b          = {3'd0, act_lane} + reach_b;
-  assign delimiter_end_a = offset + {{16{back_a[7]}}, back_a};
-  assign delimiter_end_b = offset + {{16{back_b[7]}}, back_b};
-  assign delimiter_end   = use_bank_b ? delimiter_end_b : delimiter_end_a;
+  // Add offset, lane and reach in carry-save form, so that one carry chain follows the registers
+  // A bank holds at most 70 bytes, so lane plus reach lies in -75 to 26 and needs no wrap.
+  function automatic logic [23:0] add_three(input logic [23:0] base, input logic [23:0] reach,
+                                            input logic [23:0] lane);
+    logic [23:0] sum;
+    logic [22:0] carry;
+    sum   = base ^ reach ^ lane;
+    carry = 23'((base & reach) | (base & lane) | (reach & lane));
+    return sum + {carry, 1'b0};
+  endfunction
 
-  always_comb begin
-    end_offset = kind_abort_pop ? offset + 24'(act_count) : delimiter_end;
-    if (act_drop) begin
-      end_offset = after_event;
+  assign delimiter_end_a = add_three(offset, {{16{reach_a[7]}}, reach_a}, 24'(act_lane));
+  assign delimiter_end_b = add_three(offset, {{16{reach_b[7]}}, reach_b}, 24'(act_lane));
+
+  // Select the end offset with an AND-OR, so that the kind decode stays behind the adders
+  assign end_from_abort = ~act_drop & kind_abort_pop;
+  assign end_from_b     = ~act_drop & ~kind_abort_pop & use_bank_b;
+  assign end_from_a     = ~act_drop & ~kind_abort_pop & ~use_bank_b;
+
+  assign end_offset = ({24{end_from_a}} & delimiter_end_a)
+                    | ({24{end_from_b}} & delimiter_end_b)
+                    | ({24{end_from_abort}} & offset_beat)
+                    | ({24{act_drop}} & after_event);
+
+  // Work out the part state that an event leaves
+  function automatic logic [66:0] part_after(input logic [66:0] from, input logic [23:0] after,
+                                             input logic open, input logic header_end, input logic clear,
+                                             input logic [1:0] encoding, input logic multi);
+    logic [66:0] result;
+    result = from;
+    if (open) begin
+      result                   = 67'd0;
+      result[PART_OPEN]        = 1'b1;
+      result[PART_INDEX +: 14] = from[PART_OPEN] ? from[PART_INDEX +: 14] + 14'd1 : 14'd0;
+      result[PART_START +: 24] = after;
     end
-  end
+    if (header_end) begin
+      result[PART_BODY +: 24]    = after;
+      result[PART_ENDED]         = 1'b1;
+      result[PART_ENCODING +: 2] = encoding;
+      result[PART_MULTI]         = multi;
+    end
+    if (clear) begin
+      result = 67'd0;
+    end
+    return result;
+  endfunction
 
-  // Update the part at a header end
+  // Build the part for a running message and for a message start, then select late
+  logic        part_clear;
+  logic        part_multi_next;
   logic [66:0] ended_part;
+  logic [66:0] next_part;
 
-  always_comb begin
-    ended_part                     = base_part;
-    ended_part[PART_BODY +: 24]    = after_event;
-    ended_part[PART_ENDED]         = 1'b1;
-    ended_part[PART_ENCODING +: 2] = header_encoding;
-    ended_part[PART_MULTI]         = act_push | act_drop;
-  end
+  assign part_clear      = act_push | act_pop | is_abort_end;
+  assign part_multi_next = act_push | act_drop;
 
-  // Start a part at an open delimiter
-  logic [66:0] opened_part;
+  assign ended_part = message_start
+                    ? part_after(67'd0, 24'(lane_next), 1'b0, 1'b1, 1'b0, header_encoding, part_multi_next)
+                    : part_after(part, offset_event, 1'b0, 1'b1, 1'b0, header_encoding, part_multi_next);
 
-  always_comb begin
-    opened_part                   = 67'd0;
-    opened_part[PART_OPEN]        = 1'b1;
-    opened_part[PART_INDEX +: 14] = part_open ? base_part[PART_INDEX +: 14] + 14'd1 : 14'd0;
-    opened_part[PART_START +: 24] = after_event;
-  end
+  assign next_part = message_start
+                   ? part_after(67'd0, 24'(lane_next), is_open, is_header, part_clear, header_encoding,
+                                part_multi_next)
+                   : part_after(part, offset_event, is_open, is_header, part_clear, header_encoding,
+                                part_multi_next);
 
   // Build the descriptor
   logic         emit;
@@ -293,7 +334,6 @@ module part_tracker (
   logic        next_dropped;
   logic        next_discard;
   logic [23:0] next_offset;
-  logic [66:0] next_part;
   logic        next_load;
 
   always_comb begin
@@ -303,22 +343,18 @@ module part_tracker (
     next_dropped = base_dropped;
     next_discard = base_discard;
     next_offset  = beat_base;
-    next_part    = base_part;
     next_load    = 1'b0;
 
     if (is_open) begin
       next_header = 1'b1;
-      next_part   = opened_part;
     end
 
     if (is_header) begin
       next_header = 1'b0;
-      next_part   = ended_part;
     end
 
     if (act_push) begin
       next_level = base_level + 3'd1;
-      next_part  = 67'd0;
     end
 
     if (act_drop) begin
@@ -329,7 +365,6 @@ module part_tracker (
     if (act_pop) begin
       next_level  = base_level - 3'd1;
       next_header = 1'b0;
-      next_part   = 67'd0;
       next_load   = base_level != 3'd1;
     end
 
@@ -346,7 +381,6 @@ module part_tracker (
       next_level  = 3'd0;
       next_header = 1'b0;
       next_offset = 24'd0;
-      next_part   = 67'd0;
     end
   end
 
@@ -419,10 +453,10 @@ module part_tracker (
     end
   end
 
+  // Load the descriptor register in every cycle, because the buffer takes it only with
+  // descriptor_valid, and emit then stays off its enable.
   always_ff @(posedge clk) begin
-    if (emit) begin
-      descriptor_data <= descriptor_next;
-    end
+    descriptor_data <= descriptor_next;
   end
 
   // Present the flow state
