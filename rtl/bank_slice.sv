@@ -66,9 +66,11 @@ module bank_slice #(
   logic [6:0]              carry_bank;
   logic [16:0]             carry_bank_hot;
   logic [2:0]              carry_prefix;
+  logic [4:0]              carry_prefix_hot;
   logic [6:0]              snapshot_bank;
   logic [16:0]             snapshot_bank_hot;
   logic [2:0]              snapshot_prefix;
+  logic [4:0]              snapshot_prefix_hot;
 
   // Split a count into one-hot eighths and one-hot remainders, so that M selects in two gate levels
   function automatic logic [16:0] bank_decode(logic [6:0] value);
@@ -79,6 +81,15 @@ module bank_slice #(
     end
     for (int l = 0; l < 8; l++) begin
       hot[l] = value[2:0] == 3'(l);
+    end
+    return hot;
+  endfunction
+
+  // Keep the prefix states one-hot as well, for the winner in M
+  function automatic logic [4:0] prefix_decode(logic [2:0] value);
+    logic [4:0] hot;
+    for (int p = 0; p <= 4; p++) begin
+      hot[p] = value == 3'(p);
     end
     return hot;
   endfunction
@@ -383,16 +394,45 @@ module bank_slice #(
     end
   end
 
+  // Find the first free start, which comes after any carried one
+  logic [LANES-1:4]        free_first;
+  logic [LANES-1:0][3:0]   start_lane;
+  logic [LANES-1:0]        dash_by_bank;
+
+  always_comb begin
+    for (int j = 4; j < LANES; j++) begin
+      free_first[j] = start_event[j] & ~|(start_event[LANES-1:4] & (LANES-4)'((1 << (j - 4)) - 1));
+    end
+  end
+
+  // Give each start lane its event lane
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      start_lane[j] = 4'(bank_length + 7'(j) + 7'd1);
+    end
+  end
+
+  // Index the dashes by carry count modulo 16, because count k ends in lane L+1-k
+  always_comb begin
+    for (int m = 0; m < LANES; m++) begin
+      dash_by_bank[m] = is_dash[4'(bank_length + 7'd1 - 7'(m))];
+    end
+  end
+
   // C registers
   logic                    match_valid;
   logic [4:0]              match_count;
   logic [4:0]              match_shift;
-  logic [6:0]              match_length;
   logic [MATCHED-1:0]      match_carry_event;
   logic                    match_lane0_close;
   logic                    match_lane0_open;
-  logic [LANES-1:0]        match_dash;
-  logic [LANES-1:0]        match_start_event;
+  logic [3:0]              match_start_event;
+  logic [LANES-1:4]        match_free_first;
+  logic                    match_free_fire;
+  logic [LANES-1:0][3:0]   match_start_lane;
+  logic [3:0]              match_lane_base;
+  logic [16:0]             match_lane0_hot;
+  logic [LANES-1:0]        match_dash_by_bank;
   logic [LANES-1:0]        match_start_close;
   logic [MATCHED-1:0]      match_carry_alive;
   logic [LANES-1:4]        match_free_alive;
@@ -411,12 +451,16 @@ module bank_slice #(
   always_ff @(posedge clk) begin
     match_count <= pass_count;
     match_shift <= pass_pending ? 5'd0 : pass_count;
-    match_length <= bank_length;
     match_carry_event <= carry_event;
     match_lane0_close <= lane0_close;
     match_lane0_open <= lane0_open;
-    match_dash <= is_dash;
-    match_start_event <= start_event;
+    match_dash_by_bank <= dash_by_bank;
+    match_start_event <= start_event[3:0];
+    match_free_first <= free_first;
+    match_free_fire <= |start_event[LANES-1:4];
+    match_start_lane <= start_lane;
+    match_lane_base <= 4'(bank_length + 7'd1);
+    match_lane0_hot <= bank_decode(bank_length + 7'd1);
     match_start_close <= start_close;
     match_carry_alive <= carry_alive;
     match_free_alive <= free_alive;
@@ -431,12 +475,7 @@ module bank_slice #(
 
   assign match_live = match_valid & ~flush;
   assign m_valid = match_live;
-
-  always_comb begin
-    for (int p = 0; p <= 4; p++) begin
-      prefix_hot[p] = carry_prefix == 3'(p);
-    end
-  end
+  assign prefix_hot = carry_prefix_hot;
 
   // A carried delimiter ends before any that starts in the beat, and a carried prefix before a free start
   logic                    carry_fire;
@@ -445,17 +484,17 @@ module bank_slice #(
   logic                    prefix_fire;
   logic [3:0]              prefix_lane;
   logic                    prefix_close;
-  logic [LANES-1:4]        free_first;
   logic                    free_fire;
   logic [3:0]              free_lane;
   logic                    free_close;
 
   always_comb begin
     carry_fire = bank_select(carry_bank_hot, match_carry_event)
-               | ((carry_bank == match_length + 7'd1)
+               | (|(carry_bank_hot[16:8] & match_lane0_hot[16:8])
+                  & |(carry_bank_hot[7:0] & match_lane0_hot[7:0])
                   & (prefix_hot[1] ? match_lane0_open : match_lane0_close));
-    carry_lane = 4'(match_length + 7'd1 - carry_bank);
-    carry_close = match_dash[carry_lane];
+    carry_lane = match_lane_base - carry_bank[3:0];
+    carry_close = match_dash_by_bank[carry_bank[3:0]];
 
     prefix_fire = 1'b0;
     prefix_lane = 4'd0;
@@ -463,7 +502,7 @@ module bank_slice #(
     for (int j = 0; j < 4; j++) begin
       if (prefix_hot[4-j]) begin
         prefix_fire = match_start_event[j];
-        prefix_lane = 4'(match_length + 7'(j) + 7'd1);
+        prefix_lane = match_start_lane[j];
         prefix_close = match_start_close[j];
       end
     end
@@ -471,12 +510,10 @@ module bank_slice #(
     free_lane = 4'd0;
     free_close = 1'b0;
     for (int j = 4; j < LANES; j++) begin
-      free_first[j] = match_start_event[j]
-                    & ~|(match_start_event[LANES-1:4] & (LANES-4)'((1 << (j - 4)) - 1));
-      free_lane = free_lane | (free_first[j] ? 4'(match_length + 7'(j) + 7'd1) : 4'd0);
-      free_close = free_close | (free_first[j] & match_start_close[j]);
+      free_lane = free_lane | (match_free_first[j] ? match_start_lane[j] : 4'd0);
+      free_close = free_close | (match_free_first[j] & match_start_close[j]);
     end
-    free_fire = |match_start_event[LANES-1:4];
+    free_fire = match_free_fire;
   end
 
   // Report the first delimiter
@@ -542,6 +579,7 @@ module bank_slice #(
   logic [6:0]              snapshot_bank_next;
   logic [16:0]             snapshot_bank_hot_next;
   logic [2:0]              snapshot_prefix_next;
+  logic [4:0]              snapshot_prefix_hot_next;
 
   assign pass_live = pass_valid & ~flush;
 
@@ -550,10 +588,12 @@ module bank_slice #(
       snapshot_bank_next = carry_bank;
       snapshot_bank_hot_next = carry_bank_hot;
       snapshot_prefix_next = carry_prefix;
+      snapshot_prefix_hot_next = carry_prefix_hot;
     end else begin
       snapshot_bank_next = snapshot_bank;
       snapshot_bank_hot_next = snapshot_bank_hot;
       snapshot_prefix_next = snapshot_prefix;
+      snapshot_prefix_hot_next = snapshot_prefix_hot;
     end
   end
 
@@ -563,32 +603,40 @@ module bank_slice #(
       carry_bank <= 7'd0;
       carry_bank_hot <= bank_decode(7'd0);
       carry_prefix <= 3'd0;
+      carry_prefix_hot <= prefix_decode(3'd0);
       snapshot_bank <= 7'd0;
       snapshot_bank_hot <= bank_decode(7'd0);
       snapshot_prefix <= 3'd0;
+      snapshot_prefix_hot <= prefix_decode(3'd0);
     end else if (context_load) begin
       carry_bank <= context_in[9:3];
       carry_bank_hot <= bank_decode(context_in[9:3]);
       carry_prefix <= context_in[2:0];
+      carry_prefix_hot <= prefix_decode(context_in[2:0]);
       snapshot_bank <= context_in[9:3];
       snapshot_bank_hot <= bank_decode(context_in[9:3]);
       snapshot_prefix <= context_in[2:0];
+      snapshot_prefix_hot <= prefix_decode(context_in[2:0]);
     end else begin
       snapshot_bank <= snapshot_bank_next;
       snapshot_bank_hot <= snapshot_bank_hot_next;
       snapshot_prefix <= snapshot_prefix_next;
+      snapshot_prefix_hot <= snapshot_prefix_hot_next;
       if (pass_live & pass_clear) begin
         carry_bank <= 7'd0;
         carry_bank_hot <= bank_decode(7'd0);
         carry_prefix <= 3'd0;
+        carry_prefix_hot <= prefix_decode(3'd0);
       end else if (pass_live & pass_restore) begin
         carry_bank <= snapshot_bank_next;
         carry_bank_hot <= snapshot_bank_hot_next;
         carry_prefix <= snapshot_prefix_next;
+        carry_prefix_hot <= snapshot_prefix_hot_next;
       end else if (match_live) begin
         carry_bank <= bank_out;
         carry_bank_hot <= bank_decode(bank_out);
         carry_prefix <= prefix_out;
+        carry_prefix_hot <= prefix_decode(prefix_out);
       end
       if (fresh) begin
         carry_bank <= 7'd0;
@@ -650,10 +698,10 @@ module bank_slice #(
   // Write the part state alone with the bank's own last bytes, because the macros have no write mask
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      stack_write_data[i] = swapped ? bank[16*i +: 16] : staging_merged[16*i +: 16];
+      stack_write_data[i] = swapped ? bank[16*i +: 16] : staging[16*i +: 16];
     end
     if (stack_write && !swapped) begin
-      stack_write_data[4] = {6'd0, part_state_write, staging_length_merged, staging_merged[69:64]};
+      stack_write_data[4] = {6'd0, part_state_write, staging_length, staging[69:64]};
     end else begin
       stack_write_data[4] = {6'd0, part_state_write, bank_length, bank[69:64]};
     end
@@ -790,6 +838,8 @@ module bank_slice #(
         else $error("stack read and write in one cycle");
       assert (!(context_load && match_live))
         else $error("context load with a live pass in M");
+      assert (!(stack_write && (collect_valid || bank_swap)))
+        else $error("stack write beside a collection or a swap");
     end
   end
 

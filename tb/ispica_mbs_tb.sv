@@ -980,13 +980,172 @@ module ispica_mbs_tb;
       return text;
     endfunction
 
+    // Header that nests one level per boundary and ends in an empty part header
+    static function mime_text nested_boundaries(string boundaries[$]);
+      mime_text text = multipart_header(boundaries[0]);
+      foreach (boundaries[i]) begin
+        text.line({"--", boundaries[i]});
+        if (i + 1 < boundaries.size())
+          text.line({"Content-Type: multipart/mixed; boundary=\"", boundaries[i + 1], "\""});
+        text.crlf();
+      end
+      return text;
+    endfunction
+
+    // Delimiter lines with exactly one byte changed, each changed byte at every lane
+    static function void add_near_misses(mime_text text, string boundary, bit close, int lanes);
+      string line = close ? {"\r\n--", boundary, "--"} : {"\r\n--", boundary, "\r\n"};
+      for (int position = 0; position < line.len(); position++)
+        for (int lane = 0; lane < lanes; lane++) begin
+          string changed = line;
+          changed[position] = "#";
+          text.add(changed);
+          text.add("a");
+        end
+    endfunction
+
+    // Near misses of the current and the parent boundary at depth 2
+    static function mime_text near_miss_message(string outer, string inner, int lanes);
+      mime_text text = nested_boundaries('{outer, inner});
+      add_near_misses(text, inner, 0, lanes);
+      add_near_misses(text, outer, 0, lanes);
+      add_near_misses(text, inner, 1, lanes);
+      add_near_misses(text, outer, 1, lanes);
+      text.close_delimiter(inner);
+      text.close_delimiter(outer);
+      return text;
+    endfunction
+
+    // Descriptors that a fresh model gives for one message
+    static function void model_descriptors(int id, mime_text text, ref logic [127:0] found[$]);
+      mbs_model probe = new();
+      flow_stream stream = new(id);
+      stream.add(text.data, 1, 0);
+      foreach (stream.beats[i]) begin
+        probe.accept(stream.beats[i]);
+        foreach (probe.out_descriptors[j]) found.push_back(probe.out_descriptors[j]);
+      end
+    endfunction
+
+    // Messages whose delimiters end at every lane, searched as current and as parent
+    static task depth_lane_sweep(int id, int depth, string boundary);
+      flow_stream stream = new(id);
+      string boundaries[$];
+      mime_text text;
+      for (int level = 1; level <= depth; level++)
+        boundaries.push_back(level == depth ? boundary : $sformatf("s%0d", level));
+      text = nested_boundaries(boundaries);
+      for (int lane = 0; lane < 16; lane++) begin
+        while ((text.size() + boundary.len() + 5) % 16 != lane) text.add("a");
+        text.open_delimiter(boundary);
+        text.crlf();
+      end
+      for (int level = depth; level >= 1; level--) text.close_delimiter(boundaries[level - 1]);
+      stream.add(text.data, 1, 0);
+      if (depth >= 2)
+        for (int lane = 0; lane < 16; lane++) begin
+          boundaries[depth - 2] = boundary;
+          boundaries[depth - 1] = "child";
+          text = nested_boundaries(boundaries);
+          while ((text.size() + boundary.len() + 5) % 16 != lane) text.add("b");
+          text.open_delimiter(boundary);
+          text.crlf();
+          text.add("x");
+          for (int level = depth - 1; level >= 1; level--) text.close_delimiter(boundaries[level - 1]);
+          stream.add(text.data, 1, 0);
+        end
+      send(stream.beats);
+    endtask
+
+    // Pop that makes a boundary current or parent just before the rest of one of its delimiters.
+    // The closing delimiter and the target boundary share their first bytes, so that the target's
+    // delimiter began before the pop and must be ignored.
+    static function mime_text pop_case(int depth, bit by_parent, bit target_parent, string closing, string suffix,
+                                       int lane, bit close_tail, bit control, output int pop_end);
+      string boundaries[$];
+      int closed_level = by_parent ? depth - 1 : depth;
+      int new_depth = closed_level - 1;
+      int target = target_parent ? new_depth - 1 : new_depth;
+      int level_now;
+      string rest = suffix;
+      mime_text text;
+      for (int level = 1; level <= depth; level++) boundaries.push_back($sformatf("w%0d", level));
+      boundaries[closed_level - 1] = closing;
+      boundaries[target - 1] = {closing, "--", suffix};
+      text = nested_boundaries(boundaries);
+
+      // put the pop byte on the chosen lane
+      while ((text.size() + closing.len() + 5) % 16 != lane) text.add("p");
+      text.add({"\r\n--", closing, "--"});
+      pop_end = text.size();
+
+      // rest of the target's delimiter, and a delimiter of it that starts after the pop
+      if (control) for (int i = 0; i < rest.len(); i++) rest[i] = "#";
+      text.add(rest);
+      level_now = new_depth;
+      if (close_tail) text.add("--");
+      else begin
+        text.add({"\r\n--", boundaries[target - 1], "\r\n\r\n"});
+        if (target_parent) level_now = new_depth - 1;
+      end
+      text.add("x");
+
+      // several events in one beat after the pop, then a pop at each level
+      for (int i = 0; i < 3; i++) begin
+        text.open_delimiter(boundaries[level_now - 1]);
+        text.crlf();
+      end
+      for (int level = level_now; level >= 1; level--) text.close_delimiter(boundaries[level - 1]);
+      return text;
+    endfunction
+
+    // Pops at every lane for every depth, checked first against a control without the delimiter
+    static task pop_mask_sweep(int id);
+      flow_stream streams[$];
+      int config_count = 0;
+      for (int depth = 2; depth <= 4; depth++)
+        for (int by_parent = 0; by_parent < 2; by_parent++)
+          for (int target_parent = 0; target_parent < 2; target_parent++) begin
+            int target = depth - 1 - by_parent - target_parent;
+            flow_stream stream;
+            if (target < 1) continue;
+            stream = new(id + config_count);
+            config_count++;
+            for (int lane = 0; lane < 16; lane++)
+              for (int variant = 0; variant < 8; variant++) begin
+                string closing = lane % 2 ? "q" : "q.x7";
+                string suffix = variant % 2 ? "zz" : "zzzzzzzzzzzzzz";
+                bit close_tail = variant / 2 % 2;
+                bit cut = variant / 4;
+                int pop_end;
+                mime_text text = pop_case(depth, by_parent, target_parent, closing, suffix, lane, close_tail, 0, pop_end);
+                mime_text control = pop_case(depth, by_parent, target_parent, closing, suffix, lane, close_tail, 1, pop_end);
+                logic [127:0] found[$];
+                logic [127:0] wanted[$];
+                int none[$];
+                bit same;
+                model_descriptors(id, text, found);
+                model_descriptors(id, control, wanted);
+                same = found.size() == wanted.size() && found.size() > 0;
+                foreach (found[i]) if (same && found[i] !== wanted[i]) same = 0;
+                check(same,
+                      $sformatf("model finds a delimiter that began before a pop (depth %0d, parent close %0d, target parent %0d, lane %0d)",
+                                depth, by_parent, target_parent, lane));
+                if (cut) stream.add_cut(text.data, 1, 0, none, '{pop_end}, 1);
+                else stream.add(text.data, 1, 0);
+              end
+            streams.push_back(stream);
+          end
+      send_streams(streams);
+    endtask
+
     static task test_directed();
       model_check self_check = new();
       int none[$];
       int breaks[$];
       mime_text text;
       string long_boundary;
-      start(40000, 2);
+      start(200000, 2);
       progress_step = 500;
 
       $display("directed: model self-check");
@@ -1000,6 +1159,24 @@ module ispica_mbs_tb;
       lane_sweep(4, long_boundary, 0, 1);
       lane_sweep(5, "Xy7", 0, 2);
       lane_sweep(6, random_boundary(rng, 70), 1, 2);
+      quiesce();
+
+      $display("directed: delimiters at every lane from depth 2 to 4, as current and as parent");
+      for (int depth = 2; depth <= 4; depth++) begin
+        depth_lane_sweep(100 + depth, depth, "r");
+        depth_lane_sweep(110 + depth, depth, random_boundary(rng, 70));
+      end
+      quiesce();
+
+      $display("directed: near misses with one byte changed, boundaries of 70 bytes");
+      begin
+        mime_text near = near_miss_message(random_boundary(rng, 70), random_boundary(rng, 70), 16);
+        send_plain(118, near);
+      end
+      quiesce();
+
+      $display("directed: delimiters that began before a pop");
+      pop_mask_sweep(119);
       quiesce();
 
       $display("directed: encodings and header forms");
