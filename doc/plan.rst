@@ -377,7 +377,7 @@ Each of these units has ``context_out`` (its state now), ``context_in`` and ``co
    * - ``descriptor_buffer``
      - 256 x 128 FIFO in two 256x64 macros with a three-entry output ring
    * - ``egress_stage``
-     - 12-entry tagged-data buffer, its input register and a pair of ``m_axis`` output
+     - 10-entry tagged-data buffer, its input register and a pair of ``m_axis`` output
        registers
    * - ``reg_port``, ``reg_file``
      - four-phase port on ``reg_clk``; request and acknowledge cross by ``sync_2ff`` with held
@@ -461,8 +461,25 @@ A switch costs four empty issue slots (cycles *h* to *h*\ +3), an event three (t
 in I1, C and M), and a partial last beat half a beat on average. In the sustained workload of
 doc/interface.rst a message averages about 11.4 KB in 15 packets, with about 17 events, so it
 takes about 715 beats, 60 switch slots, 51 event slots and 8 slots of partial beats. That gives an
-estimate of 13.7 bytes per cycle against the required 11.8, with the bench's measured figure in
-the runs table.
+estimate of 13.7 bytes per cycle against the required 11.8 when the egress credit never binds.
+The bench measures 13.8 with 11 or more egress entries and 12.9 with the 10 that are built.
+
+Size and lane count
+-------------------
+
+The first synthesis at 16 lanes gave 103,151 cells (runs/run01_trial_placement.rst), against a
+planned 50,000 placed instances and the specification's ceiling of 100,000 synthesized cells. The
+byte compares alone are 8,960 XOR and XNOR cells per slice, and the design has about 10,500 flops
+where the plan counted 5,000: the bank, staging and window registers of each slice (1,722), the
+beat queue (1,328) and the egress buffer (184 bits an entry). Trimming the egress buffer from 16 to
+10 entries brought synthesis under the ceiling. Down to 11 entries the workload keeps 13.8 bytes
+per cycle, and at 10 it gives 12.9, because the credit loop from acceptance to the ``m_axis``
+handshake then no longer covers a switch.
+
+``LANES`` stays at 16. Twelve lanes would remove about a quarter of the compare arrays (about
+9,000 cells), which still leaves the block near 90,000 cells, far from 50,000, and they need the
+per-flow byte aligner that keeps throughput in step, which is not built. The instance target is
+therefore not met, and the lane count is open until the aligner exists.
 
 Clocks, resets and test
 -----------------------

@@ -210,7 +210,7 @@ module ispica_mbs #(
   logic [31:0]          read_data_held;
 
   // Egress buffer depth, which also sets the ingress credit
-  localparam int EGRESS_ENTRIES = 11;
+  localparam int EGRESS_ENTRIES = 10;
 
   // Ingress
   ingress_stage #(
