@@ -1,0 +1,63 @@
+Ispica-MBS runs
+===============
+
+Each row is a run that decided something. Slack is at the slow corner in ``func`` with estimated
+parasitics unless the row says otherwise. Figures that rest on the fakeram macros' typical-only
+timing are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells (synthesis)
+     - area (um2)
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+   * - 1 trial
+     - working tree before 63f477e
+     - detailed placement
+     - 103,151
+     - 29,489 (12,595 standard cells)
+     - -453
+     - -896
+     - +1.6
+     - 17.8% of tiles (placer's estimate)
+     - not routed
+   * - 2 paths shortened
+     - 9d30ad9
+     - detailed placement
+     - 100,601
+     - 29,205
+     - -134
+     - -10.6
+     - not judged before the tree
+     - 17.3% of tiles
+     - not routed
+   * - 3 CI, repair at placement
+     - 612f3c6
+     - placement with setup repair
+     - 100,836
+     - 29,208
+     - -0.2
+     - -0.0002
+     - not judged before the tree
+     - 16.1% of tiles
+     - not routed
+   * - 4 CI, egress at 10 entries
+     - 9a3dbfe
+     - placement with setup repair
+     - 99,459
+     - 28,977 (12,466 standard cells)
+     - -3.7
+     - -0.005
+     - not judged before the tree
+     - 17.2% of tiles
+     - not routed
+
+Run 4 placed 108,917 instances (8,369 of them taps) at 48.1% of the L's 63,860 um2. The layout
+picture of run 4 is runs/layout_placed.png, drawn by scripts/layout_picture.tcl.
