@@ -180,9 +180,6 @@ package mbs_model_pkg;
     int max_depth;
     int max_boundary;
 
-    // Show the encoding in the tags as soon as the header names it (else only after the header ends)
-    bit encoding_in_header;
-
     // events since the core reset
     longint unsigned beats;
     longint unsigned messages;
@@ -198,7 +195,6 @@ package mbs_model_pkg;
     logic [127:0] out_descriptors[$];
 
     function new();
-      encoding_in_header = 0;
       reset();
     endfunction
 
@@ -223,8 +219,7 @@ package mbs_model_pkg;
       int encoding;
       if (f.idle) return 32'h8000_0000;
       encoding = 0;
-      if (f.depth >= 1 && f.part_open[f.depth] && !f.part_pushed[f.depth]
-          && (encoding_in_header || f.part_header_done[f.depth]))
+      if (f.depth >= 1 && f.part_open[f.depth] && !f.part_pushed[f.depth] && f.part_header_done[f.depth])
         encoding = f.part_encoding[f.depth];
       tag = '0;
       tag[23:0] = f.offset[23:0];
@@ -365,7 +360,6 @@ package mbs_model_pkg;
           f.encoding = 2;
           f.encoding_seen = 1;
         end
-        if (encoding_in_header && f.encoding_seen && f.depth >= 1) f.part_encoding[f.depth] = f.encoding;
       end
     endfunction
 

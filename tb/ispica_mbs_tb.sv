@@ -1139,6 +1139,159 @@ module ispica_mbs_tb;
       send_streams(streams);
     endtask
 
+    // Write bytes into the lanes past tkeep of the beat that ends at a stream position
+    static function void fill_past_keep(flow_stream stream, int position, string bytes);
+      int offset = 0;
+      foreach (stream.beats[i]) begin
+        int length = keep_count(stream.beats[i].keep);
+        offset += length;
+        if (offset == position) begin
+          for (int k = 0; k < bytes.len() && length + k < 16; k++)
+            stream.beats[i].data[8*(length + k) +: 8] = bytes[k];
+          return;
+        end
+      end
+      fail($sformatf("no beat of flow %0d ends at byte %0d", stream.id, position));
+    endfunction
+
+    // Part headers whose field name a beat edge cuts after each of its bytes, real and with the first letter changed
+    static task field_name_cuts(int id, string name, string value);
+      mime_text text = multipart_header("cut");
+      int breaks[$];
+      int none[$];
+      text.line("--cut");
+      for (int cut = 1; cut <= name.len(); cut++)
+        for (int changed = 0; changed < 2; changed++) begin
+          string line = name;
+          if (changed) line[0] = "X";
+          breaks.push_back(text.size() + cut);
+          text.line({line, ": ", value});
+          text.crlf();
+          text.fill(3, rng);
+          text.open_delimiter("cut");
+        end
+      text.crlf();
+      text.add("end");
+      text.close_delimiter("cut");
+      send_text(id, text, breaks, none, 0);
+    endtask
+
+    // A field name that only lanes past tkeep would complete, at a line start in lane 0 to 3
+    static task name_past_keep(int id, int lane);
+      mime_text text = new();
+      flow_stream stream = new(id);
+      int breaks[$];
+      int none[$];
+      int cut;
+      if (lane > 0) begin
+        text.add("X-Pad:");
+        while ((text.size() + 2) % 16 != lane) text.add("p");
+        text.crlf();
+      end
+      text.add("Content-Type");
+      cut = text.size();
+      text.line("X: multipart/mixed; boundary=zz");
+      text.crlf();
+      text.line("--zz");
+      text.crlf();
+      text.add("body");
+      text.close_delimiter("zz");
+      breaks.push_back(cut);
+      stream.add_cut(text.data, 1, 0, breaks, none, 1);
+      fill_past_keep(stream, cut, ": multipart/x; ");
+      send(stream.beats);
+    endtask
+
+    // Delimiters that only lanes past tkeep would complete, cut after each of their bytes
+    static task delimiter_past_keep(int id);
+      mime_text text = multipart_header("pk");
+      flow_stream stream = new(id);
+      int breaks[$];
+      int none[$];
+      string rests[$];
+      int last_break = 0;
+      text.line("--pk");
+      text.crlf();
+      for (int close = 0; close < 2; close++)
+        for (int kept = 1; kept < 8; kept++) begin
+          string line = close ? "\r\n--pk--" : "\r\n--pk\r\n";
+          int lane = (kept * 3 + close * 5) % 9 + 1;
+          text.add("a");
+          while ((text.size() + kept - last_break) % 16 != lane) text.add("a");
+          text.add(line.substr(0, kept - 1));
+          breaks.push_back(text.size());
+          last_break = text.size();
+          rests.push_back(line.substr(kept, line.len() - 1));
+          text.add("X");
+          text.open_delimiter("pk");
+          text.crlf();
+        end
+      text.add("end");
+      text.close_delimiter("pk");
+      stream.add_cut(text.data, 1, 0, breaks, none, 1);
+      foreach (breaks[i]) fill_past_keep(stream, breaks[i], rests[i]);
+      send(stream.beats);
+    endtask
+
+    // Boundaries of 80 to 200 bytes, past the carry's 7-bit length, at depths 0 to 3
+    static task long_boundaries(int id);
+      int lengths[8] = '{80, 95, 111, 112, 126, 127, 128, 200};
+      flow_stream stream = new(id);
+      for (int depth = 0; depth <= 3; depth++) begin
+        mime_text text;
+        string value = random_boundary(rng, lengths[depth * 2 + rng.range(0, 1)]);
+        if (depth == 0) text = new();
+        else text = nested_to(depth, $sformatf("lb%0d_", depth));
+        text.add("Content-Type: multipart/mixed; boundary=");
+        if (depth % 2) text.data.push_back(QUOTE);
+        text.add(value);
+        if (depth % 2) text.data.push_back(QUOTE);
+        text.crlf();
+        text.crlf();
+        text.line({"--", value});
+        text.crlf();
+        text.add("plain");
+        text.close_delimiter(value);
+        for (int level = depth; level >= 1; level--) text.close_delimiter($sformatf("lb%0d_%0d", depth, level));
+        stream.add(text.data, 1, 0);
+
+        // then nest to four levels on the same flow
+        text = nested_to(4, $sformatf("after%0d_", depth));
+        text.crlf();
+        text.add("leaf");
+        for (int level = 4; level >= 1; level--) text.close_delimiter($sformatf("after%0d_%0d", depth, level));
+        stream.add(text.data, 1, 0);
+      end
+
+      // every length in part headers of one message, token and quoted
+      begin
+        mime_text text = multipart_header("lp");
+        text.line("--lp");
+        foreach (lengths[i]) begin
+          string value = random_boundary(rng, lengths[i]);
+          text.add("Content-Type: multipart/mixed; boundary=");
+          if (i % 2) text.data.push_back(QUOTE);
+          text.add(value);
+          if (i % 2) text.data.push_back(QUOTE);
+          text.line("; x=1");
+          text.crlf();
+          text.line({"--", value});
+          text.fill(rng.range(0, 20), rng);
+          text.open_delimiter("lp");
+        end
+        text.line("Content-Type: multipart/mixed; boundary=inner");
+        text.crlf();
+        text.line("--inner");
+        text.line("Content-Type: multipart/mixed; boundary=ok");
+        text.crlf();
+        text.add("x");
+        text.close_delimiter("inner");
+        text.close_delimiter("lp");
+        stream.add(text.data, 1, 0);
+      end
+      send(stream.beats);
+    endtask
+
     static task test_directed();
       model_check self_check = new();
       int none[$];
@@ -1424,6 +1577,17 @@ module ispica_mbs_tb;
         streams = '{stream, idle_stream};
         send_streams(streams);
       end
+      quiesce();
+
+      $display("directed: field names cut by beat edges, keywords and delimiters past tkeep");
+      field_name_cuts(62, "Content-Transfer-Encoding", "base64");
+      field_name_cuts(63, "Content-Type", "multipart/mixed; boundary=cz");
+      for (int lane = 0; lane < 4; lane++) name_past_keep(64 + lane, lane);
+      delimiter_past_keep(68);
+      quiesce();
+
+      $display("directed: boundaries of 80 to 200 bytes");
+      long_boundaries(69);
 
       finish(300, 150);
     endtask
@@ -1715,12 +1879,113 @@ module ispica_mbs_tb;
       finish(1500, 100);
     endtask
 
+    // Hold m_desc and fill the descriptor buffer with DELIM descriptors of one flow until the given number wait
+    static task fill_descriptors(int id, int wanted);
+      logic [31:0] value;
+      int waiting;
+      flow_stream first = new(id);
+      mime_text text = multipart_header("d");
+      descriptor_ready_percent = 0;
+      text.line("--d");
+      first.add(text.data, 1, 0);
+      send(first.beats);
+      quiesce();
+      waiting = model.produced - left_descriptors;
+      while (waiting < wanted) begin
+        int step = wanted - waiting > 60 ? 60 : wanted - waiting;
+        flow_stream fill = new(id);
+        text = new();
+        for (int i = 0; i < step; i++) text.open_delimiter("d");
+        fill.add(text.data, 0, 0);
+        send(fill.beats);
+        quiesce();
+        waiting = model.produced - left_descriptors;
+      end
+      reg_read_check(ADDR_DESC_LEVEL, value);
+      check(waiting == wanted && value == wanted,
+            $sformatf("descriptor fill reached %0d waiting (DESC_LEVEL %0d), expected %0d", waiting, value, wanted));
+    endtask
+
+    // Let the waiting event stand for a while, then release m_desc
+    // Check that its pass was replayed meanwhile, because a larger buffer would leave nothing waiting
+    // and the case would no longer be tested.
+    static task release_descriptors();
+      logic [31:0] replays_start;
+      logic [31:0] replays_end;
+      reg_read_check(ADDR_REPLAYS, replays_start);
+      clocks(300);
+      reg_read_check(ADDR_REPLAYS, replays_end);
+      $display("backpressure: %0d replays while m_desc was held", replays_end - replays_start);
+      check(replays_end - replays_start >= 20,
+            $sformatf("REPLAYS rose by %0d while m_desc was held, so no event waited for credit", replays_end - replays_start));
+      descriptor_ready_percent = 100;
+      quiesce();
+    endtask
+
+    // A delimiter whose first boundary bytes end the beat before it ends while no credit is left.
+    // The replays of the waiting pass must restart from the carry at the beat's first byte.
+    static task wait_on_carried_delimiter(int id, int fill_id, int depth);
+      string boundaries[$];
+      string boundary = "abcdefghij";
+      flow_stream stream = new(id);
+      mime_text text;
+      for (int level = 1; level < depth; level++) boundaries.push_back($sformatf("w%0d", level));
+      boundaries.push_back(boundary);
+      text = nested_boundaries(boundaries);
+      text.add("body");
+      stream.add(text.data, 1, 0);
+      send(stream.beats);
+      quiesce();
+      fill_descriptors(fill_id, 258);
+
+      // first five boundary bytes at the end of a beat
+      text = new();
+      text.add({"xxxxxxx\r\n--", boundary.substr(0, 4)});
+      text.add({boundary.substr(5, 9), "\r\n"});
+      text.crlf();
+      text.add("part two");
+      for (int level = depth; level >= 1; level--) text.close_delimiter(boundaries[level - 1]);
+      stream = new(id);
+      stream.add(text.data, 0, 0);
+      send(stream.beats);
+      release_descriptors();
+    endtask
+
+    // A pop whose replay waits for credit. The boundary that became current starts with the popped
+    // one, so one of its delimiters began before the pop and must stay masked in every replay.
+    static task wait_after_pop(int id, int fill_id, int level);
+      string boundaries[$];
+      flow_stream stream = new(id);
+      mime_text text;
+      for (int i = 1; i < level; i++) boundaries.push_back($sformatf("v%0d", i));
+      boundaries.push_back("q--zz");
+      boundaries.push_back("q");
+      text = nested_boundaries(boundaries);
+      text.add("b");
+      stream.add(text.data, 1, 0);
+      send(stream.beats);
+      quiesce();
+      fill_descriptors(fill_id, 257);
+
+      // close of q at lane 2, masked q--zz delimiter to lane 6, a later one to lane 15
+      text = new();
+      text.add("yyyyyyyyyyyy\r\n--");
+      text.add("q--zz\r\n--q--zz\r\n");
+      text.crlf();
+      text.add("after");
+      for (int i = level; i >= 1; i--) text.close_delimiter(boundaries[i - 1]);
+      stream = new(id);
+      stream.add(text.data, 0, 0);
+      send(stream.beats);
+      release_descriptors();
+    endtask
+
     // Stalled outputs and a full descriptor buffer
     static task test_backpressure();
       logic [31:0] value;
       random_generator generator;
       beat_t beats[$];
-      start(40000, 6);
+      start(80000, 6);
       progress_step = 1000;
       generator = new(rng);
 
@@ -1802,6 +2067,10 @@ module ispica_mbs_tb;
       end
       check(model.kind_count[KIND_PARENT] >= 2 && model.kind_count[KIND_ABORT] >= 4,
             "the closing and aborting beats did not make their descriptors");
+
+      $display("backpressure: events that wait for descriptor credit");
+      for (int depth = 1; depth <= 2; depth++) wait_on_carried_delimiter(123 + depth, 122, depth);
+      for (int level = 1; level <= 2; level++) wait_after_pop(125 + level, 122, level);
 
       $display("backpressure: random traffic with both outputs stalled at random");
       data_ready_percent = 20;

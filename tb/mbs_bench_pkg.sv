@@ -543,7 +543,7 @@ package mbs_bench_pkg;
                  descriptor(9, 1, KIND_ABORT, 0, 0, 1, 1, 176, 204, 208, 1)};
       expect_descriptors("parent and aborted", wanted);
       expect_tag("parent and aborted", 8, 32'h0200_0070);
-      if (model.encoding_in_header) expect_tag("parent and aborted", 11, 32'h2A00_00A0);
+      expect_tag("parent and aborted", 11, 32'h0A00_00A0);
       expect_tag("parent and aborted", 12, 32'h0900_00B0);
       send(9, "after aborted", 0, 0, 1, -1);
       expect_tag("parent and aborted", 14, 32'h8000_0000);
