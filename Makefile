@@ -24,10 +24,11 @@ CHECK_DB ?= $(RESULTS)/3_place.odb
 CHECK_CONFIG ?= $(DESIGN_CONFIG)
 EARLY_DB ?= $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place cts route final early check check-negative signoff timing clean
+.PHONY: synth floorplan place cts grt route final early check check-negative check-targets check-targets-negative \
+	scan-shift scan-shift-negative reset-unknown reset-unknown-negative signoff timing clean
 
 # Flow stages, each restarting from the previous stage's database
-synth floorplan place cts route:
+synth floorplan place cts grt route:
 	$(ORFS) $@
 
 final:
@@ -56,3 +57,36 @@ clean:
 TIMING_STAGE ?= 3_place
 timing:
 	ISPICA_STAGE=$(TIMING_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
+
+# Layout targets that signoff does not measure, on a tree or routed database
+TARGETS_DB ?= $(RESULTS)/4_cts.odb
+TARGETS_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(TARGETS_DB)))
+TARGETS_CHAINS ?= $(REPORTS)/scan_chains.txt
+
+check-targets: NUM_CORES := 4
+check-targets:
+	ISPICA_DB=$(TARGETS_DB) ISPICA_SPEF=$(TARGETS_SPEF) ISPICA_CHAINS=$(TARGETS_CHAINS) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
+
+check-targets-negative:
+	ISPICA_DB=$(TARGETS_DB) ISPICA_CHAINS=$(TARGETS_CHAINS) ISPICA_SCRATCH=$(WORK_HOME)/negative_targets \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/check_targets_negative.sh
+
+# Scan shift through every chain of the placed database, in Icarus
+SCAN_DB ?= $(RESULTS)/3_place.odb
+SCAN_ENV = ISPICA_DB=$(SCAN_DB) ISPICA_CHAINS=$(REPORTS)/scan_chains.txt
+
+scan-shift:
+	$(SCAN_ENV) ISPICA_SCRATCH=$(WORK_HOME)/gatesim/scan_shift bash scripts/scan_shift.sh
+
+scan-shift-negative:
+	$(SCAN_ENV) ISPICA_SCRATCH=$(WORK_HOME)/gatesim/scan_shift_negative bash scripts/scan_shift.sh --negative
+
+# Four-state simulation of the synthesized netlist: no control output unknown after reset
+RESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+reset-unknown:
+	ISPICA_NETLIST=$(RESET_NETLIST) ISPICA_SCRATCH=$(WORK_HOME)/gatesim/reset_unknown bash scripts/reset_unknown.sh
+
+reset-unknown-negative:
+	ISPICA_NETLIST=$(RESET_NETLIST) ISPICA_SCRATCH=$(WORK_HOME)/gatesim/reset_unknown_negative bash scripts/reset_unknown.sh --negative

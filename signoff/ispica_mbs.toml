@@ -1,10 +1,13 @@
 include = "signoff/ispica_mbs.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow_work/results/asap7/ispica_mbs/base/1_2_yosys.v"
-odb = "build/flow_work/results/asap7/ispica_mbs/base/6_final.odb"
-gds = "build/flow_work/results/asap7/ispica_mbs/base/6_final.gds"
+synth = "build/flow_work/results/asap7/ispica_mbs/$variant/1_2_yosys.v"
+odb = "build/flow_work/results/asap7/ispica_mbs/$variant/6_final.odb"
+gds = "build/flow_work/results/asap7/ispica_mbs/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
