@@ -25,7 +25,7 @@ CHECK_CONFIG ?= $(DESIGN_CONFIG)
 EARLY_DB ?= $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place cts grt route final early check check-negative check-targets check-targets-negative \
-	scan-shift scan-shift-negative reset-unknown reset-unknown-negative signoff timing clean
+	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco signoff timing clean
 
 # Flow stages, each restarting from the previous stage's database
 synth floorplan place cts grt route:
@@ -34,12 +34,30 @@ synth floorplan place cts grt route:
 final:
 	$(ORFS) finish
 
+# Timing ECO on the routed database of variant ECO_FROM, timed on that variant's sign-off parasitics,
+# written as variant VARIANT and finished
+ECO_FROM ?= base
+ECO_SPEF_DIR ?= build/signoff/ispica_mbs/parasitics
+# SLVT is allowed here, where the repair swaps it in on failing paths only, with margins for the
+# estimated wires of the nets that the repair changes
+ECO_SETTINGS = ASAP7_USE_VT='LVT RVT SLVT' SETUP_SLACK_MARGIN=10 SLEW_MARGIN=10
+eco:
+	test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef
+	for kind in results logs reports objects; do \
+		mkdir -p $(WORK_HOME)/$$kind/asap7/ispica_mbs/$(VARIANT); \
+		cp -a $(WORK_HOME)/$$kind/asap7/ispica_mbs/$(ECO_FROM)/. $(WORK_HOME)/$$kind/asap7/ispica_mbs/$(VARIANT)/; \
+	done
+	rm -f $(RESULTS)/6_* $(LOGS)/6_*
+	ISPICA_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ORFS) $(ECO_SETTINGS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) $(ECO_SETTINGS) finish
+
 # Sign-off
 early:
 	signoff run signoff/ispica_mbs.toml --early $(EARLY_DB)
 
 signoff:
-	signoff run signoff/ispica_mbs.toml
+	signoff run signoff/ispica_mbs.toml -D variant=$(VARIANT) -j $(NUM_CORES)
 
 # Own floorplan and scan checks
 check:

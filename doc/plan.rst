@@ -490,9 +490,12 @@ Clocks, resets and test
    * - item
      - design
    * - ``clk``
-     - one tree from the south pin at the junction of the legs; the 16 SRAM clock pins on their
-       own branch, clocked early so that their read data has more of the cycle and their inputs
-       have hold margin
+     - one tree from the south pin at the junction of the legs, built for the registers alone;
+       each of the 16 SRAM clock pins then gets its own branch of two buffers from the nearest
+       tree buffer three levels above the leaves, one beside that buffer driving the wire and one
+       beside the macro driving its 25 fF pin, so that neither the tree's leaves nor the pin carry
+       the long wire; the SRAMs are clocked near the registers' mean arrival, and their 50 ps
+       input hold is met by the flow's hold buffers
    * - ``reg_clk``
      - a small tree in the register-port region; it meets ``clk`` only through ``sync_2ff``
        first stages and data held stable while a request or acknowledge level is set
@@ -504,6 +507,10 @@ Clocks, resets and test
      - every flop except the two reset synchronizers becomes a scan flop; 16 chains at 100 MHz,
        15 on ``clk`` and one on ``reg_clk``, stitched by location; no chain crosses a clock
        domain or ends on a synchronizer's first stage
+   * - port registers
+     - the registers on port paths take the clock at most 450 ps after the ``clk`` pin at the
+       slow corner, so that the 5% derate costs a port path at most 23 ps, and the registers of
+       one port group lie within 47 ps (5% of the period) of each other at every corner
    * - threshold voltage
      - RVT and LVT; SLVT only on paths that need it, at most 25% of cells
 
@@ -581,3 +588,11 @@ wire for a path between flops.
        470 ps into the cycle and drive only the output pointers and valid bits
    * - register port
      - 2.0 ns each way against ``reg_clk``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9a3dbfe (``rtl/`` and ``macro/``), the netlist that runs 4 to 7 were
+built from. The routed misses of run 6 come from the clock tree and from wires, not from logic
+depth, so they called for no RTL change. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in runs/ with it.

@@ -58,12 +58,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_finish.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Memory clocks: their own branches hung on the register tree (branch), or the tree builder's macro tree (tree)
+export ISPICA_MEMORY_CLOCK ?= branch
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
-# Routing
+# Routing: the stock repair after global routing gives way to one with scan_en held for setup
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -3,14 +3,16 @@
 # Load the database named by the environment
 read_db $::env(ISPICA_DB)
 
-# Show cells, macros, pins and blockages without wires, then save the picture
+# Show cells, macros, pins and blockages, with signal wires when asked, then save the picture
 proc save_picture {} {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    if {![info exists ::env(ISPICA_WIRES)] || !$::env(ISPICA_WIRES)} {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible true

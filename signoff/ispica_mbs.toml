@@ -1,6 +1,9 @@
 include = "signoff/ispica_mbs.limits.toml"
 design = "design.json"
 
+# About 100,000 cells and 16 macros, so every tool gets three times its usual time
+patience = 3
+
 [vars]
 variant = "base"
 
@@ -42,8 +45,8 @@ reason = "outside resets, each taken only by its own two-flop reset synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_level", "u_reg_file.acknowledge_level", "u_core_reset.stage_second"]
-reason = "the register request, its acknowledge and the core reset state cross between clk and reg_clk through sync_2ff (u_request_sync, u_acknowledge_sync, u_core_reset_sync)"
+from = ["u_reg_port.request_level", "u_reg_file.acknowledge_level", "u_core_reset.reset_out"]
+reason = "the register request, its acknowledge and the core reset state (u_core_reset.reset_out, the second stage's output) cross between clk and reg_clk through sync_2ff (u_request_sync, u_acknowledge_sync, u_core_reset_sync)"
 
 [[crossing]]
 scheme = "qualified"

@@ -44,8 +44,10 @@ foreach inst [$block getInsts] {
 }
 set branch_depth [expr {max(1, $leaf_depth - 3)}]
 
-# Give each memory its own buffer beside its clock pin, fed from the nearest tree buffer three levels above
-# the leaves, so that the long wire to the pin hangs on an early branch and not on the registers' leaves
+# Give each memory a branch of two buffers from the nearest tree buffer three levels above the leaves:
+# one beside the tree buffer drives the wire, and one beside the macro drives its clock pin. The macro
+# pin's 25 fF at the end of a long wire would cost over 100 ps, and the wire hung straight on the tree
+# buffer would slow the registers below it.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::memory_clock_pins {
@@ -63,18 +65,26 @@ foreach entry $::memory_clock_pins {
         }
     }
     set name [string map {/ _} [$memory getName]]
-    set branch [odb::dbInst_create $block $buffer_master memory_clock_buffer_$name]
+    set driver [odb::dbInst_create $block $buffer_master memory_clock_driver_$name]
+    set receiver [odb::dbInst_create $block $buffer_master memory_clock_buffer_$name]
+    set wire [odb::dbNet_create $block memory_clock_wire_$name]
     set net [odb::dbNet_create $block memory_clock_$name]
+    $wire setSigType CLOCK
     $net setSigType CLOCK
-    [$branch findITerm A] connect [[$nearest findITerm Y] getNet]
-    [$branch findITerm Y] connect $net
+    [$driver findITerm A] connect [[$nearest findITerm Y] getNet]
+    [$driver findITerm Y] connect $wire
+    [$receiver findITerm A] connect $wire
+    [$receiver findITerm Y] connect $net
     $pin connect $net
 
-    # Place the buffer outside the macro, on the side of its pins
+    # Place the driver on its tree buffer and the receiver outside the macro on its pin side
+    lassign [box_centre [$nearest getBBox]] tree_x tree_y
+    $driver setLocation $tree_x $tree_y
+    $driver setPlacementStatus PLACED
     set outside [expr {[$memory getOrient] eq "MY" ? 3 : -4}]
-    $branch setLocation [expr {$pin_x + $outside * $dbu}] [expr {min($pin_y, [[$memory getBBox] yMax] - 2 * $dbu)}]
-    $branch setPlacementStatus PLACED
-    puts [format "Clock: %s on its own branch from %s (depth %d of %d), %.1f um away" \
+    $receiver setLocation [expr {$pin_x + $outside * $dbu}] [expr {min($pin_y, [[$memory getBBox] yMax] - 2 * $dbu)}]
+    $receiver setPlacementStatus PLACED
+    puts [format "Clock: %s on its own branch from %s (depth %d of %d), %.1f um of wire" \
         [$memory getName] [$nearest getName] $branch_depth $leaf_depth [expr {$best / double($dbu)}]]
 }
 detailed_placement
@@ -83,7 +93,13 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(ISPICA_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup on the functional paths with scan_en at 0, as in the func mode; hold with scan_en free, so that
+# the shift paths get their hold buffers too
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,10 @@
 
 # Disconnect the memories' clock pins, so that the tree builder balances the registers alone
 set ::memory_clock_pins {}
+if {$::env(ISPICA_MEMORY_CLOCK) eq "tree"} {
+    puts "Clock: memory clock pins left on the tree builder's macro tree"
+    return
+}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
