@@ -38,9 +38,8 @@ final:
 # written as variant VARIANT and finished
 ECO_FROM ?= base
 ECO_SPEF_DIR ?= build/signoff/ispica_mbs/parasitics
-# SLVT is allowed here, where the repair swaps it in on failing paths only, with margins for the
-# estimated wires of the nets that the repair changes
-ECO_SETTINGS = ASAP7_USE_VT='LVT RVT SLVT' SETUP_SLACK_MARGIN=10 SLEW_MARGIN=10
+# Margins for the estimated wires of the nets that the repair changes
+ECO_SETTINGS = SETUP_SLACK_MARGIN=10 SLEW_MARGIN=10
 eco:
 	test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef
 	for kind in results logs reports objects; do \

@@ -58,6 +58,35 @@ timing are estimates.
      - not judged before the tree
      - 17.2% of tiles
      - not routed
-
+   * - 5e clock tree, memory branches (runs/run05_clock_tree.rst)
+     - 9a3dbfe
+     - clock tree with setup and hold repair
+     - 99,459
+     - not measured
+     - -0.2
+     - -0.0002
+     - +10 (repair target), 1,878 hold buffers
+     - not routed
+     - not routed
+   * - 6 first route and full sign-off (runs/run06_first_route.rst)
+     - 9a3dbfe
+     - GDS, full ``signoff run``
+     - 99,443
+     - 31,010 (14,117 standard cells)
+     - -115 (sign-off, SS)
+     - -3.28
+     - -6.0 (sign-off, FF)
+     - none at global routing
+     - 0 (router and deck)
+   * - 7 timing ECO on run 6 (runs/run07_timing_eco.rst)
+     - 9a3dbfe
+     - GDS, ``signoff run`` of timing, routing, placement, structure and equiv
+     - 99,443
+     - 31,294
+     - -385 (sign-off, SS)
+     - -30.5
+     - +6.4 (sign-off, FF)
+     - not run again
+     - 0 (router); deck not run again
 Run 4 placed 108,917 instances (8,369 of them taps) at 48.1% of the L's 63,860 um2. The layout
 picture of run 4 is runs/layout_placed.png, drawn by scripts/layout_picture.tcl.
