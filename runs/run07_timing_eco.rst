@@ -77,7 +77,10 @@ were not run again):
    * - capacitance
      - met
      - 12 pins over at SS, worst 46 fF on ``u_slice_b/wire35803`` (23 fF allowed)
-   * - structure, placement, equiv
+   * - port skew (clocks)
+     - 489 of 926 over
+     - still over (pending)
+   * - routing, structure, placement, equiv
      - pass
      - pass
 

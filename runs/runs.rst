@@ -88,5 +88,9 @@ timing are estimates.
      - +6.4 (sign-off, FF)
      - not run again
      - 0 (router); deck not run again
+Runs 6 and 7 are routed. The routed layout is runs/layout_routed.png and the final routing
+congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
+run07_signoff.txt hold the sign-off lines that the records quote.
+
 Run 4 placed 108,917 instances (8,369 of them taps) at 48.1% of the L's 63,860 um2. The layout
 picture of run 4 is runs/layout_placed.png, drawn by scripts/layout_picture.tcl.
