@@ -19,13 +19,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
-CHECK_ENV = ISPICA_DB=$(CHECK_DB) ISPICA_CONFIG=$(CHECK_CONFIG) ISPICA_CHAINS=$(REPORTS)/scan_chains.txt
+# The chains are stitched by location at placement and again by clock leaf after the tree: a placed
+# database goes with the first stitch's report, a later one with the last report
+chains_of = $(if $(filter %/3_place.odb,$(1)),$(REPORTS)/scan_chains_place.txt,$(REPORTS)/scan_chains.txt)
+CHECK_ENV = ISPICA_DB=$(CHECK_DB) ISPICA_CONFIG=$(CHECK_CONFIG) ISPICA_CHAINS=$(call chains_of,$(CHECK_DB))
 CHECK_DB ?= $(RESULTS)/3_place.odb
 CHECK_CONFIG ?= $(DESIGN_CONFIG)
 EARLY_DB ?= $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place cts grt route final early check check-negative check-targets check-targets-negative \
-	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco layout signoff signoff-only timing picture compare-timing clean
+	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco layout signoff signoff-only timing picture compare-timing macro-paths clean
 
 # Flow stages, each restarting from the previous stage's database
 synth floorplan place cts grt route:
@@ -61,7 +64,7 @@ signoff: layout
 	status=0; \
 	signoff run signoff/ispica_mbs.toml -D variant=$(VARIANT) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) --no-print-directory check VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check VARIANT=$(VARIANT) CHECK_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-targets VARIANT=$(VARIANT) TARGETS_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift VARIANT=$(VARIANT) SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-unknown VARIANT=$(VARIANT) || status=1; \
@@ -78,7 +81,7 @@ check:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-negative:
-	ISPICA_DB=$(CHECK_DB) ISPICA_CONFIG=$(CHECK_CONFIG) ISPICA_CHAINS=$(REPORTS)/scan_chains.txt \
+	ISPICA_DB=$(CHECK_DB) ISPICA_CONFIG=$(CHECK_CONFIG) ISPICA_CHAINS=$(call chains_of,$(CHECK_DB)) \
 	ISPICA_SCRATCH=$(WORK_HOME)/negative bash scripts/check_negative.sh
 
 clean:
@@ -93,7 +96,7 @@ timing:
 # Layout targets that signoff does not measure, on a tree or routed database
 TARGETS_DB ?= $(RESULTS)/4_cts.odb
 TARGETS_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(TARGETS_DB)))
-TARGETS_CHAINS ?= $(REPORTS)/scan_chains.txt
+TARGETS_CHAINS ?= $(call chains_of,$(TARGETS_DB))
 
 check-targets: NUM_CORES := 4
 check-targets:
@@ -106,7 +109,7 @@ check-targets-negative:
 
 # Scan shift through every chain of the placed database, in Icarus
 SCAN_DB ?= $(RESULTS)/3_place.odb
-SCAN_ENV = ISPICA_DB=$(SCAN_DB) ISPICA_CHAINS=$(REPORTS)/scan_chains.txt
+SCAN_ENV = ISPICA_DB=$(SCAN_DB) ISPICA_CHAINS=$(call chains_of,$(SCAN_DB))
 
 scan-shift:
 	$(SCAN_ENV) ISPICA_SCRATCH=$(WORK_HOME)/gatesim/scan_shift bash scripts/scan_shift.sh
@@ -143,6 +146,15 @@ compare-timing: NUM_CORES := 4
 compare-timing:
 	ISPICA_DB=$(abspath $(COMPARE_DB)) ISPICA_SPEF=$(abspath $(COMPARE_SPEF)) ISPICA_ENDPOINTS=$(abspath $(COMPARE_ENDPOINTS)) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_timing.tcl RUN_LOG_NAME_STEM=compare_timing
+
+# Worst path into and out of each memory at SS, with the distance between its ends
+MACRO_PATHS_DB ?= $(COMPARE_DB)
+MACRO_PATHS_SPEF ?= $(COMPARE_SPEF)
+
+macro-paths: NUM_CORES := 4
+macro-paths:
+	ISPICA_DB=$(abspath $(MACRO_PATHS_DB)) ISPICA_SPEF=$(abspath $(MACRO_PATHS_SPEF)) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/macro_paths.tcl RUN_LOG_NAME_STEM=macro_paths
 
 # Hand-off views
 include flow/views.mk

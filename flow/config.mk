@@ -87,3 +87,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/net_names.tcl

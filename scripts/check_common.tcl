@@ -25,3 +25,17 @@ proc need_file {label path} {
     return $path
 }
 
+
+# Read the slow corner alone, as sign-off does, the routed database of ISPICA_DB, the functional
+# constraints and the SPEF of ISPICA_SPEF
+proc read_routed_slow {spef_label} {
+    set db_file [need_file "routed database" $::env(ISPICA_DB)]
+    set spef_file [need_file $spef_label $::env(ISPICA_SPEF)]
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty $library
+    }
+    read_db $db_file
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/ispica_mbs_func.sdc
+    read_spef $spef_file
+}

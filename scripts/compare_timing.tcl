@@ -3,16 +3,8 @@
 source [file join [file dirname [info script]] check_common.tcl]
 
 # Read the slow corner alone, as sign-off does, with the functional constraints
-set db_file [need_file "routed database" $::env(ISPICA_DB)]
-set spef_file [need_file "sign-off SPEF of the slow corner" $::env(ISPICA_SPEF)]
 set endpoint_file [need_file "flow endpoint report" $::env(ISPICA_ENDPOINTS)]
-foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty $library
-}
-read_db $db_file
-set ::clock_tree_built 1
-read_sdc flow/constraints/ispica_mbs_func.sdc
-read_spef $spef_file
+read_routed_slow "sign-off SPEF of the slow corner"
 
 # Read the flow's worst endpoints and their slack
 set flow_slack [dict create]

@@ -306,6 +306,11 @@ if {[dict size $::clock_tap_info]} {
 }
 detailed_placement
 
+# Stitch the chains again by clock leaf, now that the leaves are known: chained neighbours on one leaf
+# have almost no skew between them, so their shift paths need no hold buffers
+set ::scan_order leaf
+source $::env(ISPICA_FLOW_DIR)/scripts/scan_stitch.tcl
+
 # Time the ports against the built tree, then repair
 set ::clock_tree_built 1
 source $::env(ISPICA_SDC)

@@ -131,23 +131,33 @@ proc group_y {group} {
     return [lindex [[lindex $group 0] getLocation] 1]
 }
 
+# Cut a list of items, each of a size, into a number of runs of about equal total size
+proc cut_even {items sizes count} {
+    set total [tcl::mathop::+ 0 {*}$sizes]
+    set runs {}
+    set run {}
+    set taken 0
+    foreach item $items size $sizes {
+        lappend run $item
+        incr taken $size
+        if {$taken * $count >= ([llength $runs] + 1) * $total && [llength $runs] < $count - 1} {
+            lappend runs $run
+            set run {}
+        }
+    }
+    lappend runs $run
+    return $runs
+}
+
+# Return the flop count of each group in a list
+proc group_sizes {groups} {
+    return [lmap group $groups {llength $group}]
+}
+
 # Cut groups sorted by x into strips of equal flop counts
 proc cut_strips {groups count} {
     set groups [lsort -command {apply {{a b} {expr {[group_x $a] - [group_x $b]}}}} $groups]
-    set total [flop_count $groups]
-    set strips {}
-    set strip {}
-    set taken 0
-    foreach group $groups {
-        lappend strip $group
-        incr taken [llength $group]
-        if {$taken * $count >= ([llength $strips] + 1) * $total && [llength $strips] < $count - 1} {
-            lappend strips $strip
-            set strip {}
-        }
-    }
-    lappend strips $strip
-    return $strips
+    return [cut_even $groups [group_sizes $groups] $count]
 }
 
 # Order a strip up its west half and down its east half, so that both ends lie at the south edge
@@ -163,16 +173,127 @@ proc order_strip {strip} {
     return $flops
 }
 
-set chains {}
-foreach strip [cut_strips [dict get $domains clk] $core_chains] {
-    lappend chains [list clk [order_strip $strip]]
+# Return a flop's clock leaf: the net on its clock pin
+proc clock_leaf {inst} {
+    return [[$inst findITerm CLK] getNet]
 }
-lappend chains [list reg_clk [order_strip [dict get $domains reg_clk]]]
 
-# Stitch each chain from scan_in to scan_out
+# Order groups by clock leaf: leaves cut into strips by their centre, each strip up its west half and
+# down its east half, and the flops of one leaf in nearest-neighbour order from where the last leaf ended.
+# Neighbours in a chain then share a leaf, except at one link per leaf, so that their skew stays small.
+proc order_by_leaf {groups count} {
+    set leaves [dict create]
+    foreach group $groups {
+        dict lappend leaves [clock_leaf [lindex $group 0]] $group
+    }
+    # One pseudo group per leaf, at its centre, carrying the leaf's groups
+    set items {}
+    dict for {leaf members} $leaves {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach group $members {
+            set sum_x [expr {$sum_x + [group_x $group]}]
+            set sum_y [expr {$sum_y + [group_y $group]}]
+        }
+        set n [llength $members]
+        lappend items [list [expr {$sum_x / $n}] [expr {$sum_y / $n}] [flop_count $members] $members]
+    }
+    set items [lsort -real -index 0 $items]
+    set strips [cut_even $items [lmap item $items {lindex $item 2}] $count]
+
+    set ordered {}
+    set at_x ""
+    set at_y ""
+    foreach strip $strips {
+        set half [expr {[llength $strip] / 2}]
+        set west [lsort -real -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set east [lsort -real -decreasing -index 1 [lrange $strip $half end]]
+        foreach item [concat $west $east] {
+            set pending [lindex $item 3]
+            if {$at_x eq ""} {
+                set at_x [group_x [lindex $pending 0]]
+                set at_y [group_y [lindex $pending 0]]
+            }
+            while {[llength $pending]} {
+                set best 0
+                set best_distance -1
+                set index 0
+                foreach group $pending {
+                    set distance [expr {abs([group_x $group] - $at_x) + abs([group_y $group] - $at_y)}]
+                    if {$best_distance < 0 || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                    incr index
+                }
+                set group [lindex $pending $best]
+                set pending [lreplace $pending $best $best]
+                lappend ordered $group
+                set at_x [group_x [lindex $group end]]
+                set at_y [group_y [lindex $group end]]
+            }
+        }
+    }
+    return $ordered
+}
+
+# Cut an ordered list of groups into a number of chains of equal flop counts
+proc cut_chains {groups count} {
+    return [lmap run [cut_even $groups [group_sizes $groups] $count] {concat {*}$run}]
+}
+
+# Location before placement (the first stitch), clock leaf after the tree (set by cts_finish.tcl)
+if {![info exists ::scan_order]} {
+    set ::scan_order location
+}
+set chains {}
+if {$::scan_order eq "leaf"} {
+    foreach flops [cut_chains [order_by_leaf [dict get $domains clk] $core_chains] $core_chains] {
+        lappend chains [list clk $flops]
+    }
+    lappend chains [list reg_clk [lindex [cut_chains [order_by_leaf [dict get $domains reg_clk] 1] 1] 0]]
+} else {
+    foreach strip [cut_strips [dict get $domains clk] $core_chains] {
+        lappend chains [list clk [order_strip $strip]]
+    }
+    lappend chains [list reg_clk [order_strip [dict get $domains reg_clk]]]
+}
+
+# Return the output of a buffer, or nothing for another cell
+proc buffer_output {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+# Buffers between chain stages from an earlier stitch and its repair, which a new order may leave
+# without loads. The port buffers of scan_in and scan_out stay.
+set scan_buffers [dict create]
+foreach chain $chains {
+    foreach flop [lindex $chain 1] {
+        set net [[$flop findITerm SI] getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "" || [buffer_output $driver] eq ""} {
+                break
+            }
+            dict set scan_buffers [$driver getName] $driver
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+
+# Stitch each chain from scan_in, or its port buffer, to scan_out, or its port buffer
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance clock"
 puts $report "# Each SDFH stage inverts (QN only), so scan_out shows a bit inverted once per stage it passed."
+puts $report "# Order: $::scan_order"
 set index 0
 foreach chain $chains {
     lassign $chain clock flops
@@ -182,19 +303,43 @@ foreach chain $chains {
         set previous [odb::dbNet_create $block "scan_in_$index"]
         $scan_in connect $previous
     }
+    foreach pin [$previous getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [buffer_output $inst] ne "" && [string match input* [$inst getName]]} {
+            set previous [buffer_output $inst]
+            dict unset scan_buffers [$inst getName]
+        }
+    }
     set position 0
     foreach flop $flops {
-        [$flop findITerm SI] connect $previous
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
         set previous [pin_net $flop QN]
         puts $report "$index $position [$flop getName] $clock"
         incr position
     }
 
-    # Move scan_out from its tie cell to the last stage
+    # Move scan_out, or the input of its port buffer, to the last stage; a tie cell left without loads goes
     set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tail $scan_out
     set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
+    if {$tied ne "NULL"} {
+        foreach pin [$tied getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isOutputSignal] && [buffer_output $inst] ne "" && [string match output* [$inst getName]]} {
+                set tail [$inst findITerm A]
+                set tied [$tail getNet]
+                dict unset scan_buffers [$inst getName]
+            }
+        }
+    }
+    if {$tied ne "NULL"} {
+        $tail disconnect
+    }
+    $tail connect $previous
     if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
         set loads 0
         foreach pin [$tied getITerms] {
@@ -204,12 +349,51 @@ foreach chain $chains {
         }
         if {$loads == 0} {
             foreach pin [$tied getITerms] {
-                odb::dbInst_destroy [$pin getInst]
+                if {[string match TIE* [[[$pin getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$pin getInst]
+                }
             }
-            odb::dbNet_destroy $tied
+            if {![llength [$tied getITerms]]} {
+                odb::dbNet_destroy $tied
+            }
         }
     }
-    puts "Scan: chain $index on $clock, [llength $flops] flops"
+    puts "Scan: chain $index on $clock, [llength $flops] flops, ordered by $::scan_order"
     incr index
 }
 close $report
+# The placed database keeps the first stitch, whose report stays beside the later one's
+if {$::scan_order eq "location"} {
+    file copy -force $::env(REPORTS_DIR)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains_place.txt
+}
+
+# Remove the earlier stitch's buffers that now drive nothing, from the chain's end back
+set removed 0
+for {set pass 0} {$pass < 16} {incr pass} {
+    set changed 0
+    dict for {name inst} $scan_buffers {
+        set output [buffer_output $inst]
+        set loads 0
+        if {$output ne "NULL"} {
+            foreach pin [$output getITerms] {
+                if {[$pin isInputSignal]} {
+                    incr loads
+                }
+            }
+            incr loads [llength [$output getBTerms]]
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            dict unset scan_buffers $name
+            incr removed
+            incr changed
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "Scan: $removed buffers of the earlier stitch removed"

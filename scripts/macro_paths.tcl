@@ -1,0 +1,72 @@
+# Paths into and out of the memories at the slow corner: for each macro, the worst path from its read
+# data to a register and from a register to its inputs, with the distance between the two ends
+
+source [file join [file dirname [info script]] check_common.tcl]
+
+read_routed_slow "SPEF of the slow corner"
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+
+# Return the centre of an instance pin in um
+proc pin_centre {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Return slack, distance and the far end's name of a path
+proc path_figures {path far_end} {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    lassign [pin_centre $start] x0 y0
+    lassign [pin_centre $end] x1 y1
+    set far [expr {$far_end eq "start" ? [get_full_name $start] : [get_full_name $end]}]
+    return [list [sta::time_sta_ui [get_property $path slack]] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $far]
+}
+
+# Report the worst of a set of paths and count those under 50 ps; return its slack, or nothing
+proc report_worst {macro direction paths far_end} {
+    set tight 0
+    set worst ""
+    foreach path $paths {
+        set figures [path_figures $path $far_end]
+        if {[lindex $figures 0] < 50} {
+            incr tight
+        }
+        if {$worst eq "" || [lindex $figures 0] < [lindex $worst 0]} {
+            set worst $figures
+        }
+    }
+    if {$worst eq ""} {
+        verdict "paths_$macro" 0 "no timed path $direction $macro"
+        return ""
+    }
+    lassign $worst slack distance far
+    puts [format "%-28s %-4s %9.1f %9.1f %6d  %s (%d paths)" $macro $direction $slack $distance $tight $far [llength $paths]]
+    return $slack
+}
+
+puts [format "%-28s %-4s %9s %9s %6s  %s" macro dir "slack/ps" "dist/um" "< 50ps" "far end of the worst path"]
+set macros 0
+set worst 1e9
+foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macros
+    set name [$inst getName]
+    # Out: from the macro's clock through its read data; in: to its inputs
+    set out [find_timing_paths -from [get_pins $name/clk] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    set in [find_timing_paths -to [get_pins $name/*] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    foreach slack [list [report_worst $name out $out end] [report_worst $name in $in start]] {
+        if {$slack ne ""} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+}
+verdict macro_paths [expr {$macros == 16 && $worst >= 0}] [format "%d macros, worst macro path slack %.1f ps at SS" $macros $worst]
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
