@@ -28,7 +28,7 @@ CHECK_CONFIG ?= $(DESIGN_CONFIG)
 EARLY_DB ?= $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place cts grt route final early check check-negative check-targets check-targets-negative \
-	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco layout signoff signoff-only timing picture compare-timing macro-paths clean
+	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco layout signoff signoff-only timing picture compare-timing flow-endpoints routed-paths clean
 
 # Flow stages, each restarting from the previous stage's database
 synth floorplan place cts grt route:
@@ -38,10 +38,34 @@ final:
 	$(ORFS) finish
 
 # Timing ECO: rounds of repair on the routed wires, each extracted, routed again and timed, before
-# fill and GDS. The best round becomes the routed database of the final stage.
+# fill and GDS. Each step of a round is a run of its own (flow/scripts/eco_timing.tcl). A round is
+# kept if it removes slew misses, gains setup, or gains hold at equal setup; the rounds stop at the
+# first that is not kept or once nothing fails. The best round becomes the routed database of the
+# final stage.
 ECO_ROUNDS ?= 3
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl
-	ISPICA_ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/worst_endpoints.tcl
+	rm -f $(RESULTS)/5_4_eco_*
+	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=0 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_0_measure
+	best=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		read setup total hold slews < $(RESULTS)/5_4_eco_$$best.txt; \
+		if awk -v s=$$setup -v h=$$hold -v n=$$slews 'BEGIN { exit !(s >= 0 && h >= 0 && n == 0) }'; then break; fi; \
+		for step in repair route measure; do \
+			ISPICA_ECO_STEP=$$step ISPICA_ECO_ROUND=$$round $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step || exit 1; \
+		done; \
+		read new_setup new_total new_hold new_slews < $(RESULTS)/5_4_eco_$$round.txt; \
+		if awk -v s=$$setup -v h=$$hold -v n=$$slews -v ns=$$new_setup -v nh=$$new_hold -v nn=$$new_slews \
+			'BEGIN { exit !(nn < n || ns > s + 0.5 || (ns >= s - 0.5 && nh > h + 0.5)) }'; then \
+			best=$$round; \
+		else \
+			break; \
+		fi; \
+	done; \
+	echo "ECO: round $$best kept: $$(cat $(RESULTS)/5_4_eco_$$best.txt)"; \
+	cp $(RESULTS)/5_4_eco_$$best.spef $(RESULTS)/5_4_eco.spef; \
+	cp $(REPORTS)/5_4_eco_round_$${best}_endpoints.rpt $(REPORTS)/5_4_eco_endpoints.rpt; \
+	cp $(RESULTS)/5_4_eco_$$best.odb $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 eco: $(RESULTS)/5_4_eco.odb
@@ -142,19 +166,25 @@ COMPARE_DB ?= $(RESULTS)/6_final.odb
 COMPARE_SPEF ?= build/signoff/ispica_mbs/parasitics/SS.spef
 COMPARE_ENDPOINTS ?= $(REPORTS)/5_4_eco_endpoints.rpt
 
+# The flow's worst 100 endpoints of the routed database again, as the timing ECO reports them
+flow-endpoints: NUM_CORES := 4
+flow-endpoints:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_endpoints.tcl RUN_LOG_NAME_STEM=flow_endpoints
+
 compare-timing: NUM_CORES := 4
 compare-timing:
 	ISPICA_DB=$(abspath $(COMPARE_DB)) ISPICA_SPEF=$(abspath $(COMPARE_SPEF)) ISPICA_ENDPOINTS=$(abspath $(COMPARE_ENDPOINTS)) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_timing.tcl RUN_LOG_NAME_STEM=compare_timing
 
-# Worst path into and out of each memory at SS, with the distance between its ends
-MACRO_PATHS_DB ?= $(COMPARE_DB)
-MACRO_PATHS_SPEF ?= $(COMPARE_SPEF)
+# Routed path lists at SS: each memory's worst paths in and out with the distance between their ends,
+# the clock gates' enables, and the output ports behind the core reset
+PATHS_DB ?= $(COMPARE_DB)
+PATHS_SPEF ?= $(COMPARE_SPEF)
 
-macro-paths: NUM_CORES := 4
-macro-paths:
-	ISPICA_DB=$(abspath $(MACRO_PATHS_DB)) ISPICA_SPEF=$(abspath $(MACRO_PATHS_SPEF)) \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/macro_paths.tcl RUN_LOG_NAME_STEM=macro_paths
+routed-paths: NUM_CORES := 4
+routed-paths:
+	ISPICA_DB=$(abspath $(PATHS_DB)) ISPICA_SPEF=$(abspath $(PATHS_SPEF)) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/routed_paths.tcl RUN_LOG_NAME_STEM=routed_paths
 
 # Hand-off views
 include flow/views.mk

@@ -11,9 +11,14 @@ set flow_slack [dict create]
 set report [open $endpoint_file]
 while {[gets $report line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] >= 4 && [string is double -strict [lindex $fields 3]] && [string is double -strict [lindex $fields 1]]} {
-        dict set flow_slack [lindex $fields 0] [lindex $fields 3]
+    if {[string match #* $line] || ![llength $fields]} {
+        continue
     }
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+        verdict endpoints 0 "unreadable line in $endpoint_file: $line"
+        continue
+    }
+    dict set flow_slack [lindex $fields 0] [lindex $fields 1]
 }
 close $report
 if {[dict size $flow_slack] < 100} {
@@ -24,7 +29,7 @@ if {[dict size $flow_slack] < 100} {
 set worst 0.0
 set worst_pin ""
 foreach {pin slack} $flow_slack {
-    set signoff_slack [sta::time_sta_ui [get_property [get_pins $pin] slack_max]]
+    set signoff_slack [get_property [get_pins $pin] slack_max]
     set difference [expr {$slack - $signoff_slack}]
     if {abs($difference) > abs($worst)} {
         set worst $difference

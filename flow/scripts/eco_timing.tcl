@@ -1,10 +1,35 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, one step of one round per run
+#
+# ISPICA_ECO_STEP is measure, repair or route, and ISPICA_ECO_ROUND the round. Each step is a run of
+# its own: the router needs up to 43 GB on this block at 8 threads, and a run that also holds the
+# extraction and both corners' parasitics was stopped by the memory limit (run 10).
+#   measure  round 0 reads 5_3_fillcell.odb, a later round its own routed result; extract, write the
+#            SPEF, read it for each corner, and write the figures to 5_4_eco_N.txt
+#   repair   read round N-1 and its SPEF, repair slew, setup and hold, legalize the changed cells,
+#            take the wires off their nets, route them globally, and write 5_4_eco_N_grt.odb
+#   route    route 5_4_eco_N_grt.odb in detail, fill, and write 5_4_eco_N.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set step $::env(ISPICA_ECO_STEP)
+set round $::env(ISPICA_ECO_ROUND)
+set previous [expr {$round - 1}]
+switch $step {
+    measure {
+        load_design [expr {$round == 0 ? "5_3_fillcell.odb" : "5_4_eco_$round.odb"}] 5_route.sdc
+    }
+    repair {
+        load_design 5_4_eco_$previous.odb 5_route.sdc
+    }
+    route {
+        load_design 5_4_eco_${round}_grt.odb 5_route.sdc
+    }
+    default {
+        error "ECO: unknown step $step"
+    }
+}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-set rounds $::env(ISPICA_ECO_ROUNDS)
+source $::env(ISPICA_FLOW_DIR)/scripts/worst_endpoints.tcl
 
 # Extract the layout and annotate both corners from the written SPEF. extract_parasitics alone leaves
 # the timer on its earlier estimate, which read setup about 100 ps better than sign-off (run 7).
@@ -26,9 +51,10 @@ proc measure {label} {
     unset_case_analysis [get_ports scan_en]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
+    report_check_types -max_slew -max_capacitance -violators \
+        > $::env(REPORTS_DIR)/5_4_eco_[string map {{ } _} $label]_slew.rpt
     set_case_analysis 0 [get_ports scan_en]
-    report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format end \
-        > $::env(REPORTS_DIR)/5_4_eco_[string map {{ } _} $label]_endpoints.rpt
+    write_worst_endpoints $::env(REPORTS_DIR)/5_4_eco_[string map {{ } _} $label]_endpoints.rpt 100
     unset_case_analysis [get_ports scan_en]
     puts [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses" $label $setup $total $hold $slews]
     return [list $setup $total $hold $slews]
@@ -45,32 +71,39 @@ proc cell_states {block} {
 }
 
 # Detailed routing with the flow's own settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
 
-# Report the timer's figure after extraction alone, before the SPEF is read back, for the record
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-measure "extraction not read"
+if {$step eq "measure"} {
+    if {$round == 0} {
+        # The timer's figure after extraction alone, before the SPEF is read back, for the record
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        measure "extraction not read"
+    }
+    annotate 5_4_eco_$round
+    set result [measure "round $round"]
+    if {$round == 0} {
+        orfs_write_db $::env(RESULTS_DIR)/5_4_eco_0.odb
+    }
+    set out [open $::env(RESULTS_DIR)/5_4_eco_$round.txt w]
+    puts $out $result
+    close $out
+}
 
-annotate 5_4_eco_0
-set best [measure "round 0"]
-set best_round 0
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_0.odb
-
-for {set round 1} {$round <= $rounds} {incr round} {
-    # Stop once setup and hold are met
-    lassign $best setup total hold slews
-    if {$setup >= 0 && $hold >= 0} {
-        break
+if {$step eq "repair"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$previous.spef
     }
 
-    # Repair on the extracted wires: sizes and thresholds for setup, buffers only for hold
+    # Repair on the extracted wires: slew and capacitance first (sizes, and buffers on the long nets
+    # that sizing cannot carry), then sizes and thresholds for setup, and buffers only for hold
     remove_fillers
     set before [cell_states $block]
     global_route -start_incremental
     set_case_analysis 0 [get_ports scan_en]
+    repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
@@ -97,7 +130,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     global_connect
 
-    # Take the wires off every net of a new, resized or moved cell, and route those nets again
+    # Take the wires off every net of a new, resized or moved cell, and route those nets again globally
     set touched_nets [dict create]
     foreach inst $changed {
         foreach pin [$inst getITerms] {
@@ -115,25 +148,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "ECO round $round: [llength $changed] cells new or resized, [dict size $touched_nets] nets to route again"
     global_route -end_incremental -allow_congestion
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_${round}_grt.odb
+}
+
+if {$step eq "route"} {
+    if {![grt::have_routes]} {
+        error "ECO round $round: 5_4_eco_${round}_grt.odb holds no global route"
+    }
     detailed_route {*}$route_args
     filler_placement $::env(FILL_CELLS)
     global_connect
-
-    # Keep the round only if it improved setup without losing hold
-    annotate 5_4_eco_$round
-    set result [measure "round $round"]
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
-    lassign $result new_setup new_total new_hold new_slews
-    if {$new_setup > $setup + 0.5 || ($new_setup >= $setup - 0.5 && $new_hold > $hold + 0.5)} {
-        set best $result
-        set best_round $round
-    } else {
-        break
-    }
 }
-
-# Hand the best round to the final stage
-puts "ECO: round $best_round kept"
-file copy -force $::env(RESULTS_DIR)/5_4_eco_$best_round.odb $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_$best_round.spef $::env(RESULTS_DIR)/5_4_eco.spef
-file copy -force $::env(REPORTS_DIR)/5_4_eco_round_${best_round}_endpoints.rpt $::env(REPORTS_DIR)/5_4_eco_endpoints.rpt

@@ -1,5 +1,8 @@
-# Paths into and out of the memories at the slow corner: for each macro, the worst path from its read
-# data to a register and from a register to its inputs, with the distance between the two ends
+# Routed path lists at the slow corner:
+# - for each memory, the worst path from its read data to a register and from a register to its
+#   inputs, with the distance between the two ends
+# - for each clock gate, the slack at its enable
+# - the paths from the core reset's synchronizer to the output ports
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -24,7 +27,7 @@ proc path_figures {path far_end} {
     lassign [pin_centre $start] x0 y0
     lassign [pin_centre $end] x1 y1
     set far [expr {$far_end eq "start" ? [get_full_name $start] : [get_full_name $end]}]
-    return [list [sta::time_sta_ui [get_property $path slack]] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $far]
+    return [list [get_property $path slack] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $far]
 }
 
 # Report the worst of a set of paths and count those under 50 ps; return its slack, or nothing
@@ -68,5 +71,41 @@ foreach inst [$::block getInsts] {
     }
 }
 verdict macro_paths [expr {$macros == 16 && $worst >= 0}] [format "%d macros, worst macro path slack %.1f ps at SS" $macros $worst]
+
+# Clock gate enables, worst first
+set gates {}
+foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+        lappend gates [list $slack [$inst getName]]
+    }
+}
+set gates [lsort -real -index 0 $gates]
+puts "\nClock gate enables at SS, the ten worst of [llength $gates]:"
+foreach gate [lrange $gates 0 9] {
+    puts [format "  %8.1f ps  %s/ENA" {*}$gate]
+}
+set worst_gate [expr {[llength $gates] ? [lindex $gates 0 0] : "none"}]
+verdict gate_enables [expr {[llength $gates] > 0 && $worst_gate >= 0}] "[llength $gates] clock gates, worst enable slack $worst_gate ps at SS"
+
+# Output ports behind the core reset: the worst path from the synchronizer's second stage to each
+set reset_flops [lmap inst [$::block getInsts] {
+    if {![string match u_core_reset/stage_second* [$inst getName]]} continue
+    $inst getName
+}]
+if {[llength $reset_flops] != 1} {
+    verdict reset_outputs 0 "[llength $reset_flops] cells match u_core_reset/stage_second*, one expected"
+} else {
+    set reset_flop [get_pins [lindex $reset_flops 0]/CLK]
+    puts "\nOutput ports timed from u_core_reset at SS, the ten worst:"
+    set paths [find_timing_paths -from $reset_flop -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    set ports [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] [get_full_name [get_property $path endpoint]]}]]
+    foreach port [lrange $ports 0 9] {
+        puts [format "  %8.1f ps  %s" {*}$port]
+    }
+    set worst_port [expr {[llength $ports] ? [lindex $ports 0 0] : "none"}]
+    verdict reset_outputs [expr {[llength $ports] > 0 && $worst_port >= 20}] \
+        "[llength $ports] output ports behind the core reset, worst slack $worst_port ps at SS (20 ps wanted, doc/plan.rst)"
+}
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
