@@ -39,3 +39,13 @@ proc read_routed_slow {spef_label} {
     read_sdc flow/constraints/ispica_mbs_func.sdc
     read_spef $spef_file
 }
+
+# Return the timer's pin of an exact hierarchical name, which may hold brackets and dollars that
+# get_pins would read as a pattern; stop on a name that the timer does not know
+proc exact_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+        error "no pin named $name"
+    }
+    return $pin
+}

@@ -194,6 +194,7 @@ foreach blockage [$block getBlockages] {
 verdict notch_blockage $hard_blockage "a hard placement blockage covers the notch and its margin"
 
 set wires_inside 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
@@ -202,11 +203,19 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A routed wire: every point of its paths, where its segments end and its vias sit. The notch is
+    # a corner of the die, so a segment that crosses it must end in it.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set wire_box [$wire getBBox]
-        if {$wire_box ne "NULL" && [overlaps [box_list $wire_box] $notch]} {
-            incr wires_inside
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {$x > [lindex $notch 0] && $x < [lindex $notch 2] && $y > [lindex $notch 1] && $y < [lindex $notch 3]} {
+                    incr wires_inside
+                    break
+                }
+            }
         }
     }
 }

@@ -29,7 +29,7 @@ if {[dict size $flow_slack] < 100} {
 set worst 0.0
 set worst_pin ""
 foreach {pin slack} $flow_slack {
-    set signoff_slack [get_property [get_pins $pin] slack_max]
+    set signoff_slack [get_property [exact_pin $pin] slack_max]
     set difference [expr {$slack - $signoff_slack}]
     if {abs($difference) > abs($worst)} {
         set worst $difference

@@ -10,13 +10,25 @@ read_routed_slow "SPEF of the slow corner"
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 
-# Return the centre of an instance pin in um
+# Return the centre of an instance pin or a port in um
 proc pin_centre {pin} {
     set name [get_full_name $pin]
-    set slash [string last / $name]
-    set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    set box [$iterm getBBox]
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        set box [$bterm getBBox]
+    } else {
+        set slash [string last / $name]
+        # The database escapes the brackets in instance names that the timer shows bare
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst [string map {[ \[ ] \]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "no instance or port for the pin $name"
+        }
+        set box [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getBBox]
+    }
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
@@ -62,8 +74,8 @@ foreach inst [$::block getInsts] {
     incr macros
     set name [$inst getName]
     # Out: from the macro's clock through its read data; in: to its inputs
-    set out [find_timing_paths -from [get_pins $name/clk] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    set in [find_timing_paths -to [get_pins $name/*] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    set out [find_timing_paths -from [exact_pin $name/clk] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    set in [find_timing_paths -to [lmap iterm [$inst getITerms] {if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue; exact_pin $name/[[$iterm getMTerm] getName]}] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
     foreach slack [list [report_worst $name out $out end] [report_worst $name in $in start]] {
         if {$slack ne ""} {
             set worst [expr {min($worst, $slack)}]
@@ -76,7 +88,7 @@ verdict macro_paths [expr {$macros == 16 && $worst >= 0}] [format "%d macros, wo
 set gates {}
 foreach inst [$::block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+        set slack [get_property [exact_pin [$inst getName]/ENA] slack_max]
         lappend gates [list $slack [$inst getName]]
     }
 }
@@ -96,7 +108,7 @@ set reset_flops [lmap inst [$::block getInsts] {
 if {[llength $reset_flops] != 1} {
     verdict reset_outputs 0 "[llength $reset_flops] cells match u_core_reset/stage_second*, one expected"
 } else {
-    set reset_flop [get_pins [lindex $reset_flops 0]/CLK]
+    set reset_flop [exact_pin [lindex $reset_flops 0]/CLK]
     puts "\nOutput ports timed from u_core_reset at SS, the ten worst:"
     set paths [find_timing_paths -from $reset_flop -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
     set ports [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] [get_full_name [get_property $path endpoint]]}]]
