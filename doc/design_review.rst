@@ -181,23 +181,42 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
        tracker takes it one cycle later (``load_ready``). The first compare after a pop does not
        wait for it.
      - Bench run ``test=switch``: push, pops and switch reach the output at most four cycles
-       later than a plain beat (the check fails above five); timing once run 9 is routed
+       later than a plain beat (the check fails above five). Run 10's routed list of memory paths
+       (``make routed-paths``) still shows slice B's stack 4 read at -14.4 ps at SS over 240 um
+       to ``u_slice_b/start_shift``, and writes into slice B's stacks 1 to 4 at -5.9 to -21.9 ps
+       from ``u_flow_control``: open
    * - 22
      - The tree builder's H-tree over the L's bounding box reaches the east end of the lower leg
        through two unbuffered wires, so the port registers spread over 137 ps from the mean.
      - high
      - A clock trunk drawn for the L, with the tree builder's subtrees below its ends.
-     - ``make check-targets`` at the tree (runs 8 and 9); sign-off's port skew once routed
+     - ``make check-targets`` at the tree (runs 8 and 9); sign-off's port skew on run 10:
+       37.6 ps at SS, 0 of 942 port registers over
    * - 23
      - The flow's routed timing read setup about 100 ps better than sign-off on the same layout.
      - high
-     - The likely cause, not yet confirmed: the flow's timer was never given the extracted
-       parasitics, since ``extract_parasitics`` alone does not annotate it. The timing ECO now
-       writes the extraction, reads it for each corner, and reports the figure before and after.
-     - ``make compare-timing`` on a routed run (not yet run)
+     - The cause, confirmed on run 10: the flow's timer was never given the extracted
+       parasitics, since ``extract_parasitics`` alone does not annotate it (+108.4 ps before the
+       SPEF is read, -50.5 ps after). The timing ECO writes the extraction and reads it for each
+       corner.
+     - ``make compare-timing`` on run 10: worst 100 setup endpoints within 3.3 ps of sign-off's
+       parasitics
    * - 24
      - The late change has no room once the base is frozen.
      - medium
      - Six places with a density screen and 18 spare cells each, including two scan flops on
        ``clk`` in the chains, reserved at placement.
      - ``make check`` (item ``eco_room``) and the layout picture
+   * - 25
+     - Scan chains stitched by location before the tree put chain neighbours on different clock
+       leaves, and the shift paths between them took 8,768 hold buffers at the tree (run 9).
+     - medium
+     - The chains are stitched again by clock leaf once the tree is built, before timing repair.
+     - Run 10: 3,027 hold buffers at the tree; ``make check`` and ``make scan-shift`` on the tree
+       and on the routed 6_final
+   * - 26
+     - A clock gate's copies group its flops by count only, so one leaf below slice B's staging
+       gate spans 124 x 66 um and its flops see 401 ps of clock slew at TT (60 allowed).
+     - high
+     - Open: split each gate's flops by location, with a bound on each copy's box.
+     - Sign-off ``clocks`` on run 10 (fails)

@@ -183,8 +183,8 @@ and 1.5 mW for each of the six other memories.
      - 2.44%
      - run 6 (sign-off ``ir``)
    * - worse of ``VDD`` and ``VSS``
-     - to be measured
-     - the routed run of the revision delivered
+     - 2.43% (``VSS``; ``VDD`` 2.14%), 17 mV at a context memory
+     - run 10 (sign-off ``ir``), base revision
 
 Clocks
 ------
@@ -213,17 +213,18 @@ the port registers, from the clock pin through the block's own tree, at each cor
      - run 6 (sign-off ``clocks``)
    * - ``clk``
      - 943 ps
-     - to be measured
-     - to be measured
-     - the routed run of the revision delivered
+     - 371.6 / 281.5 / 231.2
+     - 409.2 / 314.6 / 261.2
+     - run 10 (sign-off ``clocks``), base revision
    * - ``reg_clk``
      - 4.0 ns, 10 ns in shift
-     - to be measured
-     - to be measured
-     - the routed run of the revision delivered
+     - 75.8 / 53.8 / 42.2
+     - 77.1 / 55.0 / 43.4 (FF from ``make check-targets``)
+     - run 10 (sign-off ``clocks``), base revision
 
-In run 6 the port registers of one group lay up to 137 ps apart against the 47 ps allowed, which
-is the open clock skew item of the block. ``make check-targets TARGETS_DB=...`` on the routed database
+In run 6 the port registers of one group lay up to 137 ps apart against the 47 ps allowed. In run
+10, with the own trunk, every ``clk`` port register lies within 37.6 ps of the mean at SS (47.15
+allowed). Run 10 is not signed off (README), so these figures may move with the timing ECO. ``make check-targets TARGETS_DB=...`` on the routed database
 measures insertion and spread at the port registers for each group.
 
 Port budgets

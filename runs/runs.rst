@@ -108,8 +108,18 @@ timing are estimates.
      - +8.2 (global route)
      - none at global routing
      - detailed routing not finished in this session
+   * - 10 chains stitched by clock leaf, routed, signed off without ECO (runs/run10_closure.rst)
+     - feec426
+     - GDS and full ``signoff run`` (SIGNOFF FAIL: slack, clocks; open: electrical, record)
+     - 92,749
+     - 13,976 (sign-off's cell area)
+     - -50.5 (sign-off, SS)
+     - -2.05
+     - -5.4 (sign-off, FF)
+     - none at global routing
+     - 0 (router and deck)
 
-Runs 6 and 7 are routed. The routed layout is runs/layout_routed.png and the final routing
+Runs 6, 7 and 10 are routed; run 10's picture is runs/layout_run10_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 

@@ -22,7 +22,7 @@ proc pin_centre {pin} {
         set inst_name [string range $name 0 [expr {$slash - 1}]]
         set inst [$::block findInst $inst_name]
         if {$inst eq "NULL"} {
-            set inst [$::block findInst [string map {[ \[ ] \]} $inst_name]]
+            set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
         }
         if {$inst eq "NULL"} {
             error "no instance or port for the pin $name"
@@ -73,10 +73,18 @@ foreach inst [$::block getInsts] {
     }
     incr macros
     set name [$inst getName]
-    # Out: from the macro's clock through its read data; in: to its inputs
+    # Out: from the macro's clock through its read data; in: to its inputs. Each search's paths are
+    # read before the next search, which frees them.
+    set slacks {}
     set out [find_timing_paths -from [exact_pin $name/clk] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    set in [find_timing_paths -to [lmap iterm [$inst getITerms] {if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue; exact_pin $name/[[$iterm getMTerm] getName]}] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    foreach slack [list [report_worst $name out $out end] [report_worst $name in $in start]] {
+    lappend slacks [report_worst $name out $out end]
+    set inputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        exact_pin $name/[[$iterm getMTerm] getName]
+    }]
+    set in [find_timing_paths -to $inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    lappend slacks [report_worst $name in $in start]
+    foreach slack $slacks {
         if {$slack ne ""} {
             set worst [expr {min($worst, $slack)}]
         }
@@ -100,13 +108,13 @@ foreach gate [lrange $gates 0 9] {
 set worst_gate [expr {[llength $gates] ? [lindex $gates 0 0] : "none"}]
 verdict gate_enables [expr {[llength $gates] > 0 && $worst_gate >= 0}] "[llength $gates] clock gates, worst enable slack $worst_gate ps at SS"
 
-# Output ports behind the core reset: the worst path from the synchronizer's second stage to each
+# Output ports behind the core reset: the worst path from the synchronizer's second stage (reset_out) to each
 set reset_flops [lmap inst [$::block getInsts] {
-    if {![string match u_core_reset/stage_second* [$inst getName]]} continue
+    if {![string match u_core_reset/reset_out* [$inst getName]]} continue
     $inst getName
 }]
 if {[llength $reset_flops] != 1} {
-    verdict reset_outputs 0 "[llength $reset_flops] cells match u_core_reset/stage_second*, one expected"
+    verdict reset_outputs 0 "[llength $reset_flops] cells match u_core_reset/reset_out*, one expected"
 } else {
     set reset_flop [exact_pin [lindex $reset_flops 0]/CLK]
     puts "\nOutput ports timed from u_core_reset at SS, the ten worst:"
@@ -117,7 +125,7 @@ if {[llength $reset_flops] != 1} {
     }
     set worst_port [expr {[llength $ports] ? [lindex $ports 0 0] : "none"}]
     verdict reset_outputs [expr {[llength $ports] > 0 && $worst_port >= 20}] \
-        "[llength $ports] output ports behind the core reset, worst slack $worst_port ps at SS (20 ps wanted, doc/plan.rst)"
+        "[llength $ports] output ports behind the core reset, worst slack $worst_port ps at SS (20 ps wanted)"
 }
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
