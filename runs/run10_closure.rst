@@ -198,3 +198,14 @@ Routed path lists
 - Core reset to the output ports: ``m_axis_tvalid`` 38.1 ps, ``m_desc_tvalid`` 75.5 ps,
   ``s_axis_tready`` 141.6 ps at SS. With more than 20 ps, the output port groups keep the shared
   reset register.
+
+Hand-off views
+--------------
+
+``make views`` on run 10's 6_final (parasitics copied from sign-off's run on this database, one
+corner a session for the Liberty models) and ``make check-views``: 19 of 19 passed, among them
+the LEF's size (351.972 x 219.780 um), 586 pins on their planned edges with none in the notch,
+obstructions on M1 to M7, and the Liberty models at SS, TT and FF with 800 arcs each and no
+signal port without an arc (``scan_en`` is held by case analysis). The models give ``clk`` an
+insertion of 453 ps at SS, 368 at TT and 321 at FF. These are the base revision's views of an
+unsigned layout. ``make check-views-negative`` caught all 4 damaged copies.
