@@ -438,9 +438,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
         continue
     }
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set opcode [$decoder next]] ne "END_DECODE"} {
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             lappend high [$net getName]
