@@ -19,15 +19,20 @@ export SDC_FILE = $(ISPICA_SDC)
 
 # Memories
 MACRO_MASTERS = fakeram7_128x64 fakeram_256x128 fakeram_256x64
-export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef) \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 
-# Libraries and corners
+# Libraries and corners. Synthesis maps to LVT and RVT. SLVT joins from the floorplan on, for
+# threshold swaps by the timing repairs and the routed ECO, which keep it under the specification's
+# 25% of cells.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+SLVT_LIBS = $(subst PLACEHOLDER,SL,$(1))
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
@@ -64,8 +69,13 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Own trunk from the pin into each leg, the tree builder below its taps (trunk), or the tree builder alone (stock)
 export ISPICA_CLOCK_TREE ?= trunk
 export ISPICA_CLOCK_TAP_SINKS = 600
-# Largest group of flops behind one clock gate; larger groups get copies of their gate
+# Largest group of flops behind one clock gate, and the longest side of its box; larger or wider
+# groups get copies of their gate. At 40 um, 134 copies came late, the trim moved them onto the
+# trunk, and the loaded trunk wires put the memories' clocks up to 60 ps late at global routing (run 11).
 export ISPICA_CLOCK_GATE_SINKS = 128
+export ISPICA_CLOCK_GATE_SPAN = 100
+# Longest clock wire without a buffer below the taps and gates, in um
+export ISPICA_CLOCK_BUFFER_DISTANCE = 30
 export ISPICA_CLOCK_SPACING = 110
 export ISPICA_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export ISPICA_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
@@ -82,6 +92,12 @@ export HOLD_SLACK_MARGIN = 10
 # Routing: the stock repair after global routing gives way to one with scan_en held for setup
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_repair.tcl
+# Margins of that repair in percent of the limits and in ps. A wire length limit as well made the
+# slew repair take about two hours (run 11, stopped).
+export ISPICA_ROUTE_SLEW_MARGIN = 40
+export ISPICA_ROUTE_CAP_MARGIN = 20
+export ISPICA_ROUTE_SETUP_MARGIN = 40
+export ISPICA_ROUTE_HOLD_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl

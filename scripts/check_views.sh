@@ -11,7 +11,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 # Return the slow corner's Liberty files, macros included
 slow_libraries() {
     for group in AO INVBUF OA SEQ SIMPLE; do
-        ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_{L,R}VT_SS_nldm_*.lib*
+        ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_{L,R,SL}VT_SS_nldm_*.lib*
     done
     for master in fakeram7_128x64 fakeram_256x128 fakeram_256x64; do
         echo "$platform/lib/NLDM/$master.lib"

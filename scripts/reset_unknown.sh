@@ -73,7 +73,7 @@ models=("$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_T
     "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
     "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$cells/empty.v" "$repo"/macro/*.sv)
 if [ $mode != rtl ]; then
-    sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$netlist" > "$scratch/netlist.v"
+    sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$scratch/netlist.v"
 fi
 
 case $mode in

@@ -85,7 +85,7 @@ ISPICA_DB=$database ISPICA_CHAINS=$chains ISPICA_NETLIST=$scratch/netlist.v ISPI
 grep -E "^(Bypassing|Wrote)" "$scratch/netlist.log"
 
 # Map the low-threshold cells onto the models, which come in one threshold only
-sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$scratch/netlist.v" > "$scratch/netlist_models.v"
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$scratch/netlist.v" > "$scratch/netlist_models.v"
 
 # Compile with Icarus
 echo "Compiling with Icarus"

@@ -103,11 +103,32 @@ proc mean_arrival {names} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-# Put a number of pad buffers in front of a pin, at its instance
+# Return the distance from a pin's driver to the pin, in um
+proc clock_wire_length {pin} {
+    set block [ord::get_db_block]
+    lassign [[$pin getInst] getLocation] x y
+    foreach term [[$pin getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] from_x from_y
+            return [expr {(abs($x - $from_x) + abs($y - $from_y)) / double([$block getDbUnitsPerMicron])}]
+        }
+    }
+    return 0.0
+}
+
+# Put a number of pad buffers in front of a pin, spread evenly from the net's driver to the pin, so
+# that they also repeat a long trunk wire. Placed all at the pin, they left one tap behind about
+# 200 um of unbuffered trunk wire, 60 ps at placement and 120 ps at global routing (run 11).
 proc clock_pads {pin count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(ISPICA_CLOCK_PAD_BUFFER)]
     lassign [[$pin getInst] getLocation] x y
+    lassign [list $x $y] from_x from_y
+    foreach term [[$pin getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] from_x from_y
+        }
+    }
     for {set pad 0} {$pad < $count} {incr pad} {
         set name clock_pad_[incr ::clock_pad_count]
         set inst [odb::dbInst_create $block $master $name]
@@ -117,7 +138,8 @@ proc clock_pads {pin count} {
         [$inst findITerm Y] connect $net
         $pin disconnect
         $pin connect $net
-        $inst setLocation $x $y
+        set share [expr {($pad + 1.0) / ($count + 1)}]
+        $inst setLocation [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]
         $inst setPlacementStatus PLACED
     }
 }
@@ -239,14 +261,22 @@ if {[dict size $::clock_tap_info]} {
                 incr changes
             } elseif {-$early > $pad_delay && [dict exists $gate_feeds $item] && $item ni $moved} {
                 # Move a gate on the free clock that is late by more than a pad to its feed's input, which
-                # skips the feed buffer and its tree. A gate behind a gate must stay where it is.
+                # skips the feed buffer and its tree. A gate behind a gate must stay where it is. A
+                # gate far from the trunk gets a pad halfway, since the bare trunk wire read 123 ps
+                # and 100 ps of slew at global routing (run 11).
                 $pin disconnect
                 $pin connect [dict get $gate_feeds $item]
+                if {[clock_wire_length $pin] > $::env(ISPICA_CLOCK_BUFFER_DISTANCE)} {
+                    clock_pads $pin 1
+                    dict set pads $item 1
+                }
                 lappend moved $item
                 incr changes
             }
         }
-        puts [format "Clock: trim round %d, target %.1f ps, %d taps and gates changed, %.1f ps a pad" $round $target $changes $pad_delay]
+        set last [lrange [lsort -real -decreasing -stride 2 -index 1 [dict filter $means script {item mean} {expr {$mean ne ""}}]] 0 1]
+        puts [format "Clock: trim round %d, target %.1f ps (%s), latest %.1f ps (%s), %d taps and gates changed, %.1f ps a pad" \
+            $round $target $latest [lindex $last 1] [lindex $last 0] $changes $pad_delay]
         if {!$changes} {
             break
         }

@@ -6,7 +6,9 @@ proc corner_libraries {corner} {
     if {![dict exists $names $corner]} {
         error "views: unknown corner $corner, expected SS, TT or FF"
     }
-    return [concat $::env([dict get $names $corner]) $::env(ADDITIONAL_LIBS)]
+    set name [dict get $names $corner]
+    set slvt [string map {PLACEHOLDER SL} $::env(${name}_T)]
+    return [concat $::env($name) $slvt $::env(ADDITIONAL_LIBS)]
 }
 
 # Return whether a stage's database has its clock tree
