@@ -37,22 +37,28 @@ synth floorplan place cts grt route:
 final:
 	$(ORFS) finish
 
-# Timing ECO: rounds of repair on the routed wires, each extracted, routed again and timed, before
-# fill and GDS. Each step of a round is a run of its own (flow/scripts/eco_timing.tcl). A round is
-# kept if it removes slew misses, gains setup, or gains hold at equal setup; the rounds stop at the
-# first that is not kept or once nothing fails. The best round becomes the routed database of the
-# final stage.
-ECO_ROUNDS ?= 3
+# Timing ECO on the routed database, before fill and GDS (flow/scripts/eco_timing.tcl). Round 0
+# extracts the routed block. Round 1 swaps threshold flavours only (eco_threshold.tcl), which moves
+# no cell and no wire, and is extracted again. Later rounds add buffers for slew and hold and route
+# their nets (eco_route.tcl); each is a run of its own, since the router needs up to 43 GB here. A
+# buffer round is kept if it removes slew misses, gains setup, or gains hold at equal setup; the
+# rounds stop at the first that is not kept or once nothing fails. ECO_ROUNDS counts buffer rounds.
+ECO_ROUNDS ?= 0
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/worst_endpoints.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/eco_threshold.tcl \
+		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl
 	rm -f $(RESULTS)/5_4_eco_*
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=0 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_0_measure
-	best=0; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	ISPICA_VT_INPUT=5_4_eco_0 ISPICA_VT_OUTPUT=5_4_eco_1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_1_threshold
+	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=1 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_1_measure
+	best=1; \
+	for round in $$(seq 2 $$(($(ECO_ROUNDS) + 1))); do \
 		read setup total hold slews < $(RESULTS)/5_4_eco_$$best.txt; \
 		if awk -v s=$$setup -v h=$$hold -v n=$$slews 'BEGIN { exit !(s >= 0 && h >= 0 && n == 0) }'; then break; fi; \
 		for step in repair route measure; do \
-			ISPICA_ECO_STEP=$$step ISPICA_ECO_ROUND=$$round $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step || exit 1; \
+			ISPICA_ECO_STEP=$$step ISPICA_ECO_ROUND=$$round ISPICA_ECO_PREVIOUS=$$best $(ECO_STEP) \
+				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step || exit 1; \
 		done; \
 		read new_setup new_total new_hold new_slews < $(RESULTS)/5_4_eco_$$round.txt; \
 		if awk -v s=$$setup -v h=$$hold -v n=$$slews -v ns=$$new_setup -v nh=$$new_hold -v nn=$$new_slews \

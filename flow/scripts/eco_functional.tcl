@@ -545,8 +545,8 @@ if {$routed} {
     }
     puts "ECO: [dict size $touched_nets] nets to route again"
     global_route -end_incremental -allow_congestion
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_functional_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
+    source $::env(ISPICA_FLOW_DIR)/scripts/eco_route.tcl
+    eco_route_changed_nets [list -output_drc $::env(REPORTS_DIR)/5_3_eco_functional_drc.rpt -verbose 1]
     filler_placement $::env(FILL_CELLS)
     global_connect
 }

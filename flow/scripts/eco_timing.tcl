@@ -5,14 +5,16 @@
 # extraction and both corners' parasitics was stopped by the memory limit (run 10).
 #   measure  round 0 reads 5_3_fillcell.odb, a later round its own routed result; extract, write the
 #            SPEF, read it for each corner, and write the figures to 5_4_eco_N.txt
-#   repair   read round N-1 and its SPEF, repair slew, setup and hold, legalize the changed cells,
+#   repair   read the last kept round (ISPICA_ECO_PREVIOUS, else N-1) and its SPEF, repair slew,
+#            setup and hold, legalize the changed cells,
 #            take the wires off their nets, route them globally, and write 5_4_eco_N_grt.odb
-#   route    route 5_4_eco_N_grt.odb in detail, fill, and write 5_4_eco_N.odb
+#   route    route the changed nets of 5_4_eco_N_grt.odb in detail (eco_route.tcl), fill, and
+#            write 5_4_eco_N.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ISPICA_ECO_STEP)
 set round $::env(ISPICA_ECO_ROUND)
-set previous [expr {$round - 1}]
+set previous [expr {[info exists ::env(ISPICA_ECO_PREVIOUS)] ? $::env(ISPICA_ECO_PREVIOUS) : $round - 1}]
 switch $step {
     measure {
         load_design [expr {$round == 0 ? "5_3_fillcell.odb" : "5_4_eco_$round.odb"}] 5_route.sdc
@@ -45,11 +47,7 @@ proc annotate {name} {
 
 # Return setup WNS and TNS with scan_en at 0, hold WNS with it free, and the slew misses, in ps
 proc measure {label} {
-    set_case_analysis 0 [get_ports scan_en]
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    unset_case_analysis [get_ports scan_en]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    lassign [slack_figures] setup total hold
     set slews [sta::max_slew_violation_count]
     report_check_types -max_slew -max_capacitance -violators \
         > $::env(REPORTS_DIR)/5_4_eco_[string map {{ } _} $label]_slew.rpt
@@ -155,7 +153,8 @@ if {$step eq "route"} {
     if {![grt::have_routes]} {
         error "ECO round $round: 5_4_eco_${round}_grt.odb holds no global route"
     }
-    detailed_route {*}$route_args
+    source $::env(ISPICA_FLOW_DIR)/scripts/eco_route.tcl
+    eco_route_changed_nets $route_args
     filler_placement $::env(FILL_CELLS)
     global_connect
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb

@@ -9,3 +9,13 @@ proc write_worst_endpoints {file_name count} {
     }
     close $out
 }
+
+# Return setup WNS and TNS with scan_en at 0 and hold WNS with it free, in ps
+proc slack_figures {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    unset_case_analysis [get_ports scan_en]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    return [list $setup $total $hold]
+}
