@@ -49,7 +49,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl 
 		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl
 	rm -f $(RESULTS)/5_4_eco_*
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=0 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_0_measure
-	ISPICA_VT_INPUT=5_4_eco_0 ISPICA_VT_OUTPUT=5_4_eco_1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold.tcl \
+	ISPICA_VT_INPUT=5_3_fillcell ISPICA_VT_SPEF=5_4_eco_0 ISPICA_VT_OUTPUT=5_4_eco_1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_1_threshold
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=1 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_1_measure
 	best=1; \

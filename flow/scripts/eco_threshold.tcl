@@ -1,7 +1,8 @@
 # Threshold swap ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set input [expr {[info exists ::env(ISPICA_VT_INPUT)] ? $::env(ISPICA_VT_INPUT) : "5_4_eco_0"}]
+set input [expr {[info exists ::env(ISPICA_VT_INPUT)] ? $::env(ISPICA_VT_INPUT) : "5_3_fillcell"}]
+set parasitics [expr {[info exists ::env(ISPICA_VT_SPEF)] ? $::env(ISPICA_VT_SPEF) : "5_4_eco_0"}]
 set output [expr {[info exists ::env(ISPICA_VT_OUTPUT)] ? $::env(ISPICA_VT_OUTPUT) : "5_4_eco_vt"}]
 load_design $input.odb 5_route.sdc
 set db [ord::get_db]
@@ -196,7 +197,7 @@ if {[info exists ::env(ISPICA_VT_DAMAGE)] && $::env(ISPICA_VT_DAMAGE)} {
 }
 
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$parasitics.spef
 }
 set cells [logic_cells $block]
 
@@ -254,7 +255,12 @@ proc speed_up {top rounds} {
         set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
             -sort_by_slack -slack_max $setup_target]
         foreach path [path_cells $paths] {
+            set endpoint [lindex $path 0]
+            set own [get_property $endpoint slack_max]
             foreach driver [lindex $path 1] {
+                if {$own >= $setup_target} {
+                    break
+                }
                 set inst [lindex $driver 0]
                 set flavour [lindex [flavour_of [[$inst getMaster] getName]] 1]
                 set index [lsearch $flavours $flavour]
@@ -272,9 +278,14 @@ proc speed_up {top rounds} {
                 incr trials
                 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
                 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-                if {$wns > $setup_wns + 0.01 || ($wns >= $setup_wns - 0.001 && $tns > $setup_total + 0.01)} {
+                set new_own [get_property $endpoint slack_max]
+                # Once no swap raises the worst slack, a swap still counts if it raises its own
+                # endpoint toward the target and costs nothing elsewhere
+                if {$wns > $setup_wns + 0.01 || ($wns >= $setup_wns - 0.001 && $tns > $setup_total + 0.01)
+                    || ($wns >= $setup_wns - 0.001 && $tns >= $setup_total - 0.001 && $new_own > $own + 0.5)} {
                     set setup_wns $wns
                     set setup_total $tns
+                    set own $new_own
                     incr kept
                     if {$faster eq "SL"} {
                         incr slvt_used

@@ -3,8 +3,8 @@
 # ISPICA_ECO_STEP is measure, repair or route, and ISPICA_ECO_ROUND the round. Each step is a run of
 # its own: the router needs up to 43 GB on this block at 8 threads, and a run that also holds the
 # extraction and both corners' parasitics was stopped by the memory limit (run 10).
-#   measure  round 0 reads 5_3_fillcell.odb, a later round its own routed result; extract, write the
-#            SPEF, read it for each corner, and write the figures to 5_4_eco_N.txt
+#   measure  round 0 reads 5_3_fillcell.odb, a later round its own result; extract, write the SPEF,
+#            read it for each corner, and write the figures to 5_4_eco_N.txt
 #   repair   read the last kept round (ISPICA_ECO_PREVIOUS, else N-1) and its SPEF, repair slew,
 #            setup and hold, legalize the changed cells,
 #            take the wires off their nets, route them globally, and write 5_4_eco_N_grt.odb
@@ -20,7 +20,7 @@ switch $step {
         load_design [expr {$round == 0 ? "5_3_fillcell.odb" : "5_4_eco_$round.odb"}] 5_route.sdc
     }
     repair {
-        load_design 5_4_eco_$previous.odb 5_route.sdc
+        load_design [expr {$previous == 0 ? "5_3_fillcell.odb" : "5_4_eco_$previous.odb"}] 5_route.sdc
     }
     route {
         load_design 5_4_eco_${round}_grt.odb 5_route.sdc
@@ -35,6 +35,8 @@ source $::env(ISPICA_FLOW_DIR)/scripts/worst_endpoints.tcl
 
 # Extract the layout and annotate both corners from the written SPEF. extract_parasitics alone leaves
 # the timer on its earlier estimate, which read setup about 100 ps better than sign-off (run 7).
+# Extraction encodes every wire anew, and a database written after it lost three M2 shapes in its
+# GDS (run 10 with the threshold ECO), so a measuring run writes no database.
 define_process_corner -ext_model_index 0 X
 proc annotate {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -82,9 +84,6 @@ if {$step eq "measure"} {
     }
     annotate 5_4_eco_$round
     set result [measure "round $round"]
-    if {$round == 0} {
-        orfs_write_db $::env(RESULTS_DIR)/5_4_eco_0.odb
-    }
     set out [open $::env(RESULTS_DIR)/5_4_eco_$round.txt w]
     puts $out $result
     close $out
