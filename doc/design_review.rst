@@ -218,5 +218,29 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - A clock gate's copies group its flops by count only, so one leaf below slice B's staging
        gate spans 124 x 66 um and its flops see 401 ps of clock slew at TT (60 allowed).
      - high
-     - Open: split each gate's flops by location, with a bound on each copy's box.
-     - Sign-off ``clocks`` on run 10 (fails)
+     - Copies are cut at the widest gap between flops and bounded to 100 um, and the tree
+       builder buffers clock wires every 30 um.
+     - Not yet routed: sign-off ``clocks`` on the next routed run (run 11 judged at the tree)
+   * - 27
+     - The routed timing ECO cannot be routed on this machine: the router reassigns every net and
+       takes 43 GB.
+     - high
+     - A first round swaps threshold flavours only, which moves no cell and no wire. Buffer
+       rounds route only nets without a wire, with every kept wire marked FIXED.
+     - Run 10 with the threshold ECO (runs/run11_closure.rst): setup and hold pass at sign-off;
+       every wire identical to run 10's. The buffer route was stopped at 28 GB: open
+   * - 28
+     - A database written after extraction carries every wire encoded anew, and its GDS lost
+       three M2 shapes (sign-off ``lvs``, item gds/wires).
+     - high
+     - Measuring runs write no database; the ECO starts from the filled routed database.
+     - Sign-off ``lvs`` on run 10 with the threshold ECO, and the wire comparison (0 of 101,170
+       nets changed)
+   * - 29
+     - The trim moved late gate copies onto bare trunk wires, which made the trunk slower in the
+       next round (insertion up to 466 ps) and, at global routing, left memory clocks up to
+       60 ps late: hold -84 ps on 1,905 endpoints.
+     - high
+     - Trim pads are spread from the driver to the pin, and a moved gate gets a tap buffer every
+       30 um on its way.
+     - Hold at global routing (run 11, runs/run11_closure.rst)

@@ -119,6 +119,18 @@ timing are estimates.
      - none at global routing
      - 0 (router and deck)
 
+   * - 11 threshold ECO on run 10's route; tree and route repair reworked (runs/run11_closure.rst)
+     - feec426
+     - run 10's GDS with threshold swaps, full ``signoff run`` (SIGNOFF FAIL on stale pending
+       rows only; open: clocks and electrical slew, record); the new tree to global routing
+     - 92,749
+     - 13,976 (sign-off's cell area)
+     - +2.8 (sign-off, SS)
+     - 0.0
+     - +1.7 (sign-off, FF)
+     - none at global routing
+     - 0 (run 10's wires, unchanged)
+
 Runs 6, 7 and 10 are routed; run 10's picture is runs/layout_run10_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
