@@ -119,9 +119,12 @@ proc clock_wire_length {pin} {
 # Put a number of pad buffers in front of a pin, spread evenly from the net's driver to the pin, so
 # that they also repeat a long trunk wire. Placed all at the pin, they left one tap behind about
 # 200 um of unbuffered trunk wire, 60 ps at placement and 120 ps at global routing (run 11).
-proc clock_pads {pin count} {
+proc clock_pads {pin count {buffer ""}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(ISPICA_CLOCK_PAD_BUFFER)]
+    if {$buffer eq ""} {
+        set buffer $::env(ISPICA_CLOCK_PAD_BUFFER)
+    }
+    set master [[ord::get_db] findMaster $buffer]
     lassign [[$pin getInst] getLocation] x y
     lassign [list $x $y] from_x from_y
     foreach term [[$pin getNet] getITerms] {
@@ -262,13 +265,15 @@ if {[dict size $::clock_tap_info]} {
             } elseif {-$early > $pad_delay && [dict exists $gate_feeds $item] && $item ni $moved} {
                 # Move a gate on the free clock that is late by more than a pad to its feed's input, which
                 # skips the feed buffer and its tree. A gate behind a gate must stay where it is. A
-                # gate far from the trunk gets a pad halfway, since the bare trunk wire read 123 ps
-                # and 100 ps of slew at global routing (run 11).
+                # gate far from the trunk gets a tap buffer every 30 um on the way, since the bare
+                # trunk wire read 123 ps and 100 ps of slew at global routing, and one weak pad
+                # halfway still 77 ps (run 11).
                 $pin disconnect
                 $pin connect [dict get $gate_feeds $item]
-                if {[clock_wire_length $pin] > $::env(ISPICA_CLOCK_BUFFER_DISTANCE)} {
-                    clock_pads $pin 1
-                    dict set pads $item 1
+                # The repeaters stay out of the trim's own count of pads, so that it never takes them out
+                set length [clock_wire_length $pin]
+                if {$length > $::env(ISPICA_CLOCK_BUFFER_DISTANCE)} {
+                    clock_pads $pin [expr {int($length / $::env(ISPICA_CLOCK_BUFFER_DISTANCE))}] $::env(ISPICA_CLOCK_TAP_BUFFER)
                 }
                 lappend moved $item
                 incr changes
