@@ -106,6 +106,14 @@ signoff: layout
 signoff-only:
 	signoff run signoff/ispica_mbs.toml -D variant=$(VARIANT) -j $(NUM_CORES)
 
+# Constraints and taps on the placed database, judged by the signoff command's early run. Its best
+# verdict is SIGNOFF PARTIAL; anything else fails the target.
+EARLY_LOG = build/signoff_early_$(VARIANT).log
+
+early:
+	signoff run signoff/ispica_mbs.toml -D variant=$(VARIANT) -j 4 --early $(EARLY_DB) 2>&1 | tee $(EARLY_LOG)
+	grep -q '^SIGNOFF PARTIAL' $(EARLY_LOG) || { echo "make early: the verdict is not SIGNOFF PARTIAL"; exit 1; }
+
 # Own floorplan and scan checks
 check:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl

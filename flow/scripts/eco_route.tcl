@@ -2,9 +2,10 @@
 #
 # The router reads the guides of every net and rips up any net near a violation from its fourth
 # iteration on, so a plain detailed_route on a routed block reroutes the whole block (2.1 million
-# violations at 30% of the first iteration, run 10). Here the nets that keep their wires lose their
-# guides and have their wires marked FIXED for the route, so that only the nets without a wire are
-# routed, and every other wire stays exactly as it was.
+# violations at 30% of the first iteration, run 10). Marking the kept wires FIXED did not help: the
+# route of 686 changed nets grew to 28 GB in its first iteration (run 11). Here every kept net is
+# made special for the route, with its metal copied as special wiring, as the supply nets are; the
+# router then treats it as fixed metal, and only the nets without a wire are routed.
 
 # Return the four operands of a RECT op from the raw wire data, which the decoder's getRect cannot
 # hand to Tcl
@@ -16,8 +17,8 @@ proc eco_rect_deltas {wire index} {
     return $deltas
 }
 
-# Encode a wire again with another wire type, keeping every op and non-default rule
-proc eco_set_wire_type {wire type} {
+# A wire as its ops, with each path's non-default rule, for eco_encode_wire
+proc eco_wire_ops {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set ops {}
@@ -44,6 +45,15 @@ proc eco_set_wire_type {wire type} {
             }
         }
     }
+    return $ops
+}
+
+# Write a net's wire again from the ops that eco_wire_ops gave
+proc eco_encode_wire {net ops} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set wire [odb::dbWire_create $net]
+    }
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     set map [dict create]
@@ -52,30 +62,30 @@ proc eco_set_wire_type {wire type} {
         switch -- $kind {
             path {
                 if {$rule ne ""} {
-                    $encoder newPath $value $type $rule
+                    $encoder newPath $value ROUTED $rule
                 } else {
-                    $encoder newPath $value $type
+                    $encoder newPath $value ROUTED
                 }
             }
             junction {
                 if {$rule ne ""} {
-                    $encoder newPath [dict get $map $extra] $type $rule
+                    $encoder newPath [dict get $map $extra] ROUTED $rule
                 } else {
-                    $encoder newPath [dict get $map $extra] $type
+                    $encoder newPath [dict get $map $extra] ROUTED
                 }
             }
             short {
                 if {$rule ne ""} {
-                    $encoder newPathShort [dict get $map $extra] $value $type $rule
+                    $encoder newPathShort [dict get $map $extra] $value ROUTED $rule
                 } else {
-                    $encoder newPathShort [dict get $map $extra] $value $type
+                    $encoder newPathShort [dict get $map $extra] $value ROUTED
                 }
             }
             virtual {
                 if {$rule ne ""} {
-                    $encoder newPathVirtualWire [dict get $map $extra] $value $type $rule
+                    $encoder newPathVirtualWire [dict get $map $extra] $value ROUTED $rule
                 } else {
-                    $encoder newPathVirtualWire [dict get $map $extra] $value $type
+                    $encoder newPathVirtualWire [dict get $map $extra] $value ROUTED
                 }
             }
             point { dict set map $id [$encoder addPoint {*}$value] }
@@ -87,31 +97,175 @@ proc eco_set_wire_type {wire type} {
         }
     }
     $encoder end
+    return $wire
 }
 
-# Route the nets without a wire after global_route -end_incremental, and return their count
+# A wire's raw op codes and operands, to compare a wire written again with the one it copies
+proc eco_wire_raw {wire} {
+    set raw {}
+    set length [$wire length]
+    for {set k 0} {$k < $length} {incr k} {
+        lappend raw [$wire getOpcode $k] [$wire getData $k]
+    }
+    return $raw
+}
+
+# Width of a wire on a layer, under the path's non-default rule if it has one
+proc eco_layer_width {layer ndr} {
+    if {$ndr ne "" && $ndr ne "NULL"} {
+        set rule [$ndr getLayerRule $layer]
+        if {$rule ne "NULL"} {
+            return [$rule getWidth]
+        }
+    }
+    return [$layer getWidth]
+}
+
+# Copy a regular wire's metal into special wiring of the same net: each segment as a rectangle with
+# its ends extended as the wire's points say (half the width unless given), each via at its point,
+# and each patch rectangle. The router then sees the net's metal as fixed shapes, as it sees the
+# supply grid, and routes nothing of it. Returns the number of shapes.
+proc eco_hold_wire {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set ndr ""
+    set last ""
+    set shapes 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $op {
+            0 - 1 - 2 - 3 {
+                set layer [$decoder getLayer]
+                set ndr ""
+                set last ""
+            }
+            4 - 5 {
+                set width [eco_layer_width $layer $ndr]
+                if {$op == 4} {
+                    lassign [$decoder getPoint] x y
+                    set ext [expr {$width / 2}]
+                } else {
+                    lassign [$decoder getPoint_ext] x y ext
+                }
+                if {$last ne ""} {
+                    lassign $last x0 y0 ext0
+                    if {$x0 != $x || $y0 != $y} {
+                        set half [expr {$width / 2}]
+                        if {$y0 == $y} {
+                            if {$x0 < $x} {
+                                set box [list [expr {$x0 - $ext0}] [expr {$y - $half}] [expr {$x + $ext}] [expr {$y + $width - $half}]]
+                            } else {
+                                set box [list [expr {$x - $ext}] [expr {$y - $half}] [expr {$x0 + $ext0}] [expr {$y + $width - $half}]]
+                            }
+                            set direction 1
+                        } elseif {$x0 == $x} {
+                            if {$y0 < $y} {
+                                set box [list [expr {$x - $half}] [expr {$y0 - $ext0}] [expr {$x + $width - $half}] [expr {$y + $ext}]]
+                            } else {
+                                set box [list [expr {$x - $half}] [expr {$y - $ext}] [expr {$x + $width - $half}] [expr {$y0 + $ext0}]]
+                            }
+                            set direction 2
+                        } else {
+                            error "ECO route: net [$net getName] has a diagonal segment"
+                        }
+                        odb::dbSBox_create $swire $layer {*}$box STRIPE $direction
+                        incr shapes
+                    }
+                }
+                set last [list $x $y $ext]
+            }
+            6 - 7 {
+                if {$op == 6} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                if {$last eq ""} {
+                    error "ECO route: net [$net getName] has a via without a point"
+                }
+                lassign $last x y
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                incr shapes
+                # The path goes on in the via's other layer, with that layer's default extension
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+                set width [eco_layer_width $layer $ndr]
+                set last [list $x $y [expr {$width / 2}]]
+            }
+            8 {
+                lassign [eco_rect_deltas $wire [$decoder getJunctionId]] dx1 dy1 dx2 dy2
+                lassign $last x y
+                set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+                set direction [expr {($dx2 - $dx1) >= ($dy2 - $dy1) ? 1 : 2}]
+                odb::dbSBox_create $swire $layer {*}$box STRIPE $direction
+                incr shapes
+            }
+            11 {
+                set ndr [[$decoder getRule] getNonDefaultRule]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Route the nets without a wire after global_route -end_incremental, and return their count.
+#
+# Every other signal and clock net keeps its wire: for the route it is made special, with a copy of
+# its metal as special wiring, so that the router reads it as fixed metal and neither rips up nor
+# reroutes it. The router then drops the regular wires of those nets, so each is kept as its ops
+# beforehand and written again afterwards, and its raw ops are compared with the original's.
+# Access points stored by the base's route are cleared first: the router crashed writing its own
+# over them (signal 11 in dbITerm::setAccessPoint).
 proc eco_route_changed_nets {route_args} {
     set block [ord::get_db_block]
-    set fixed {}
+    set held {}
     set open 0
+    set shapes 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
         }
-        if {[$net getWire] eq "NULL"} {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
             incr open
             continue
         }
         $net clearGuides
-        eco_set_wire_type [$net getWire] FIXED
-        lappend fixed $net
+        lappend held [list $net [eco_wire_ops $wire] [eco_wire_raw $wire]]
+        incr shapes [eco_hold_wire $net]
+        $net setSpecial
     }
-    puts "ECO route: [llength $fixed] wires kept and marked FIXED, $open nets to route"
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            $master clearPinAccess 0
+        }
+    }
+    puts "ECO route: [llength $held] nets held as special wiring ($shapes shapes), $open nets to route"
     detailed_route {*}$route_args
 
-    # Restore the kept wires' type
-    foreach net $fixed {
-        eco_set_wire_type [$net getWire] ROUTED
+    # Give the held nets back their regular state and wires, each equal to the original op for op
+    set changed 0
+    foreach entry $held {
+        lassign $entry net ops raw
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        set wire [eco_encode_wire $net $ops]
+        if {[eco_wire_raw $wire] ne $raw} {
+            incr changed
+            puts "ECO route: held net [$net getName] was not written back as it was"
+        }
     }
+    if {$changed > 0} {
+        error "ECO route: $changed held nets were not written back as they were"
+    }
+    puts "ECO route: [llength $held] held nets written back unchanged"
     return $open
 }
