@@ -40,10 +40,10 @@ final:
 # Timing ECO on the routed database, before fill and GDS (flow/scripts/eco_timing.tcl). Round 0
 # extracts the routed block. Round 1 swaps threshold flavours only (eco_threshold.tcl), which moves
 # no cell and no wire, and is extracted again. Later rounds add buffers for slew and hold and route
-# their nets (eco_route.tcl); each is a run of its own, since the router needs up to 43 GB here. A
-# buffer round is kept if it removes slew misses, gains setup, or gains hold at equal setup; the
-# rounds stop at the first that is not kept or once nothing fails. ECO_ROUNDS counts buffer rounds.
-ECO_ROUNDS ?= 0
+# their nets (eco_route.tcl); each step is a run of its own. A buffer round is kept if it removes
+# slew misses, gains setup, or gains hold at equal setup; the rounds stop at the first that is not
+# kept, fails, or once nothing fails. ECO_ROUNDS counts buffer rounds.
+ECO_ROUNDS ?= 1
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/eco_threshold.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl
@@ -56,10 +56,12 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl 
 	for round in $$(seq 2 $$(($(ECO_ROUNDS) + 1))); do \
 		read setup total hold slews < $(RESULTS)/5_4_eco_$$best.txt; \
 		if awk -v s=$$setup -v h=$$hold -v n=$$slews 'BEGIN { exit !(s >= 0 && h >= 0 && n == 0) }'; then break; fi; \
+		failed=""; \
 		for step in repair route measure; do \
 			ISPICA_ECO_STEP=$$step ISPICA_ECO_ROUND=$$round ISPICA_ECO_PREVIOUS=$$best $(ECO_STEP) \
-				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step || exit 1; \
+				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step || { failed=$$step; break; }; \
 		done; \
+		if [ -n "$$failed" ]; then echo "ECO: round $$round failed in its $$failed step and is not kept"; break; fi; \
 		read new_setup new_total new_hold new_slews < $(RESULTS)/5_4_eco_$$round.txt; \
 		if awk -v s=$$setup -v h=$$hold -v n=$$slews -v ns=$$new_setup -v nh=$$new_hold -v nn=$$new_slews \
 			'BEGIN { exit !(nn < n || ns > s + 0.5 || (ns >= s - 0.5 && nh > h + 0.5)) }'; then \

@@ -248,6 +248,7 @@ proc eco_route_changed_nets {route_args} {
     }
     puts "ECO route: [llength $held] nets held as special wiring ($shapes shapes), $open nets to route"
     detailed_route {*}$route_args
+    set violations [drt::detailed_route_num_drvs]
 
     # Give the held nets back their regular state and wires, each equal to the original op for op
     set changed 0
@@ -267,5 +268,8 @@ proc eco_route_changed_nets {route_args} {
         error "ECO route: $changed held nets were not written back as they were"
     }
     puts "ECO route: [llength $held] held nets written back unchanged"
+    if {$violations > 0} {
+        error "ECO route: $violations violations left by the route of the changed nets"
+    }
     return $open
 }
