@@ -226,9 +226,12 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
        takes 43 GB.
      - high
      - A first round swaps threshold flavours only, which moves no cell and no wire. Buffer
-       rounds route only nets without a wire, with every kept wire marked FIXED.
+       rounds route only nets without a wire: every kept net is made special for the route, with
+       a copy of its metal as special wiring, and its own wire is written back afterwards and
+       compared op for op (eco_route.tcl). Marking the kept wires FIXED did not help (28 GB).
      - Run 10 with the threshold ECO (runs/run11_closure.rst): setup and hold pass at sign-off;
-       every wire identical to run 10's. The buffer route was stopped at 28 GB: open
+       every wire identical to run 10's. The held-net route: on the platform's gcd design only
+       so far (8 nets, 0 violations, 423 kept wires unchanged); on this block, runs/runs.rst
    * - 28
      - A database written after extraction carries every wire encoded anew, and its GDS lost
        three M2 shapes (sign-off ``lvs``, item gds/wires).

@@ -65,10 +65,41 @@ write_db $scratch/unreserved.odb
 TCL
 openroad -no_init -exit "$scratch/unreserve.tcl" > "$scratch/unreserve.log" 2>&1
 
+# On a routed database, add a signal wire on M4 that ends 5 um inside the notch's corner
+cat > "$scratch/intrude.tcl" <<TCL
+read_db $ISPICA_DB
+set block [ord::get_db_block]
+set routed 0
+foreach net [\$block getNets] {
+    if {![\$net isSpecial] && [\$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {!\$routed} {
+    puts "intrude: no routed wire in the database"
+    exit 3
+}
+set die [\$block getDieArea]
+set dbu [\$block getDbUnitsPerMicron]
+set x [expr {[\$die xMax] - 5 * \$dbu}]
+set y [expr {[\$die yMax] - 5 * \$dbu}]
+set net [odb::dbNet_create \$block notch_intruder]
+set encoder [odb::dbWireEncoder]
+\$encoder begin [odb::dbWire_create \$net]
+\$encoder newPath [[[ord::get_db] getTech] findLayer M4] ROUTED
+\$encoder addPoint \$x \$y
+\$encoder addPoint [expr {\$x - 2 * \$dbu}] \$y
+\$encoder end
+write_db $scratch/intruded.odb
+TCL
+openroad -no_init -exit "$scratch/intrude.tcl" > "$scratch/intrude.log" 2>&1
+intrude_status=$?
+
 # Raise the top routing layer to M8
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' "$ISPICA_CONFIG" > "$scratch/config_m8.mk"
 
-echo "Running the check on four damaged inputs"
+echo "Running the check on four damaged inputs, and a fifth on a routed database"
 start_check macro_orientation "$scratch/rotated.odb" "$ISPICA_CONFIG"
 rotated=$!
 start_check routing_layers "$ISPICA_DB" "$scratch/config_m8.mk"
@@ -85,6 +116,19 @@ wait $unblocked
 expect_failure "notch open on M5" notch_obstructions $?
 wait $unreserved
 expect_failure "spare cells of one place removed" eco_room $?
+cases=4
+if [ $intrude_status -eq 3 ]; then
+    echo "Negative test not run: a wire into the notch needs a routed database, and this one has no wire"
+elif [ $intrude_status -ne 0 ]; then
+    echo "missed: the wire into the notch could not be added (exit $intrude_status, $scratch/intrude.log)"
+    failures=$((failures + 1))
+    cases=5
+else
+    start_check notch_routing "$scratch/intruded.odb" "$ISPICA_CONFIG"
+    wait $!
+    expect_failure "a signal wire 5 um into the notch on M4" notch_routing $?
+    cases=5
+fi
 
-echo "$((4 - failures)) passed, $failures failed"
+echo "$((cases - failures)) passed, $failures failed"
 exit $((failures > 0))
