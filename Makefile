@@ -42,11 +42,15 @@ final:
 # no cell and no wire, and is extracted again. Later rounds add buffers for slew and hold and route
 # their nets (eco_route.tcl); each step is a run of its own. A buffer round is kept if it removes
 # slew misses, gains setup, or gains hold at equal setup; the rounds stop at the first that is not
-# kept, fails, or once nothing fails. ECO_ROUNDS counts buffer rounds.
+# kept, fails, or once nothing fails. ECO_ROUNDS counts buffer rounds. Last, the nets that the detailed
+# route left with violations are routed again (route_cleanup.tcl), which writes 5_route.odb.
 ECO_ROUNDS ?= 1
+# The router's markers of the variant's full detailed route; a variant without one (the late change)
+# gives none
+CLEAN_REPORT ?= $(REPORTS)/5_route_drc.rpt
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/eco_threshold.tcl \
-		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl
+		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl flow/scripts/route_cleanup.tcl
 	rm -f $(RESULTS)/5_4_eco_*
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=0 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_0_measure
 	ISPICA_VT_INPUT=5_3_fillcell ISPICA_VT_SPEF=5_4_eco_0 ISPICA_VT_OUTPUT=5_4_eco_1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold.tcl \
@@ -74,7 +78,8 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl 
 	cp $(RESULTS)/5_4_eco_$$best.spef $(RESULTS)/5_4_eco.spef; \
 	cp $(REPORTS)/5_4_eco_round_$${best}_endpoints.rpt $(REPORTS)/5_4_eco_endpoints.rpt; \
 	cp $(RESULTS)/5_4_eco_$$best.odb $(RESULTS)/5_4_eco.odb
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	ISPICA_CLEAN_INPUT=5_4_eco ISPICA_CLEAN_OUTPUT=5_route ISPICA_CLEAN_REPORT=$(CLEAN_REPORT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_cleanup
 
 eco: $(RESULTS)/5_4_eco.odb
 

@@ -31,6 +31,9 @@ export CORNER = WC
 export CORNERS = slow fast
 SLVT_LIBS = $(subst PLACEHOLDER,SL,$(1))
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# Fill for every flavour that the layout holds: the filler placement matches each cell's threshold
+# implant, and stopped on the first SLVT cell with DPL-0050 (run 12)
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_LIBS,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 
