@@ -30,7 +30,6 @@ foreach inst [$block getInsts] {
 
 if {$routed} {
     remove_fillers
-    global_route -start_incremental
 }
 
 # Return an instance by its netlist name, whose brackets the database escapes
@@ -544,7 +543,10 @@ if {$routed} {
         }
     }
     puts "ECO: [dict size $touched_nets] nets to route again"
-    global_route -end_incremental -allow_congestion
+    # A full global route gives every net its guides: the base's last held route (route_cleanup.tcl)
+    # may have left its kept nets without any, and an incremental global route then wrote no
+    # guide for the opened nets (DRT-0626, run 12)
+    global_route -allow_congestion
     source $::env(ISPICA_FLOW_DIR)/scripts/eco_route.tcl
     eco_route_changed_nets [list -output_drc $::env(REPORTS_DIR)/5_3_eco_functional_drc.rpt -verbose 1]
     filler_placement $::env(FILL_CELLS)

@@ -110,6 +110,26 @@ proc eco_wire_raw {wire} {
     return $raw
 }
 
+# A net's global routing guides, to be given back after the route
+proc eco_net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+
+proc eco_restore_guides {net guides} {
+    foreach entry $guides {
+        lassign $entry layer via_layer x0 y0 x1 y1 congested jumper term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+}
+
 # Width of a wire on a layer, under the path's non-default rule if it has one
 proc eco_layer_width {layer ndr} {
     if {$ndr ne "" && $ndr ne "NULL"} {
@@ -214,7 +234,9 @@ proc eco_hold_wire {net} {
 # Every other signal and clock net keeps its wire: for the route it is made special, with a copy of
 # its metal as special wiring, so that the router reads it as fixed metal and neither rips up nor
 # reroutes it. The router then drops the regular wires of those nets, so each is kept as its ops
-# beforehand and written again afterwards, and its raw ops are compared with the original's.
+# beforehand and written again afterwards, and its raw ops are compared with the original's. Their
+# guides are taken off for the route and given back, so that a later incremental global route
+# still finds them.
 # Access points stored by the base's route are cleared first: the router crashed writing its own
 # over them (signal 11 in dbITerm::setAccessPoint).
 proc eco_route_changed_nets {route_args} {
@@ -231,8 +253,8 @@ proc eco_route_changed_nets {route_args} {
             incr open
             continue
         }
+        lappend held [list $net [eco_wire_ops $wire] [eco_wire_raw $wire] [eco_net_guides $net]]
         $net clearGuides
-        lappend held [list $net [eco_wire_ops $wire] [eco_wire_raw $wire]]
         incr shapes [eco_hold_wire $net]
         $net setSpecial
     }
@@ -253,11 +275,12 @@ proc eco_route_changed_nets {route_args} {
     # Give the held nets back their regular state and wires, each equal to the original op for op
     set changed 0
     foreach entry $held {
-        lassign $entry net ops raw
+        lassign $entry net ops raw guides
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        eco_restore_guides $net $guides
         set wire [eco_encode_wire $net $ops]
         if {[eco_wire_raw $wire] ne $raw} {
             incr changed

@@ -4,10 +4,11 @@
 # In run 12 the one marker was an M6-to-M7 via on the topmost M6 track below the notch: its M7
 # end lay 69 nm from the notch's M7 obstruction, and fifty more iterations, and a route of that
 # net alone, put it back there. Each net that a marker names loses its wire and is routed again,
-# globally and then in detail with every other net held as fixed metal (eco_route.tcl), which
-# fails on any violation left. For a marker against the notch's obstruction, a band along that edge
-# of the notch is closed for this route only, on each layer that runs toward the edge (a second try
-# with M7 alone moved the marker to M5). Without markers the database is written as it came.
+# globally (the whole block, for the guides) and then in detail with every other net held as fixed
+# metal (eco_route.tcl), which fails on any violation left. For a marker against the notch's
+# obstruction, a band along that edge of the notch is closed for this route only, on each layer
+# that runs toward the edge (a second try with M7 alone moved the marker to M5). Without markers
+# the database is written as it came.
 #
 # ISPICA_CLEAN_INPUT and ISPICA_CLEAN_OUTPUT name the stages read and written, ISPICA_CLEAN_REPORT the
 # router's markers, or none for a variant without a full detailed route.
@@ -56,7 +57,6 @@ if {$markers > 0} {
         error "Route cleanup: the markers name no net"
     }
     remove_fillers
-    global_route -start_incremental
     dict for {name flag} $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -69,13 +69,10 @@ if {$markers > 0} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        # Take one pin off the net and put it back, so that the incremental global route routes
-        # the net anew
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
     }
-    global_route -end_incremental -allow_congestion
+    # A full global route gives every net its guides again: after a held route the kept nets have
+    # none, and an incremental global route then wrote no guide for the opened nets (DRT-0626)
+    global_route -allow_congestion
 
     # Close a band along the notch's edge next to each marker against its obstruction, on every
     # layer that runs toward that edge: a via on the outermost track below the notch (or beside
