@@ -322,19 +322,30 @@ foreach chain $chains {
         incr position
     }
 
-    # Move scan_out, or the input of its port buffer, to the last stage; a tie cell left without loads goes
+    # Move the input of the buffers in front of scan_out (its port buffer, and any that a repair put
+    # on the port's wire), or the port itself, to the last stage; a tie cell left without loads goes.
+    # Only the port buffer was looked for before: where a repair had put a wire buffer in front of
+    # the port, the port moved to the last stage alone, and its old net, still named after the
+    # port, kept its buffers and joined the port again in the netlist (run 12, scan_out[4] to [8]).
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tail $scan_out
     set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
+    for {set depth 0} {$tied ne "NULL" && $depth < 16} {incr depth} {
+        set driver ""
+        set loads 0
         foreach pin [$tied getITerms] {
-            set inst [$pin getInst]
-            if {[$pin isOutputSignal] && [buffer_output $inst] ne "" && [string match output* [$inst getName]]} {
-                set tail [$inst findITerm A]
-                set tied [$tail getNet]
-                dict unset scan_buffers [$inst getName]
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            } elseif {[$pin isInputSignal]} {
+                incr loads
             }
         }
+        if {$driver eq "" || [buffer_output $driver] eq "" || $loads + [llength [$tied getBTerms]] != 1} {
+            break
+        }
+        set tail [$driver findITerm A]
+        set tied [$tail getNet]
+        dict unset scan_buffers [$driver getName]
     }
     if {$tied ne "NULL"} {
         $tail disconnect
