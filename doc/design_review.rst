@@ -230,8 +230,9 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
        a copy of its metal as special wiring, and its own wire is written back afterwards and
        compared op for op (eco_route.tcl). Marking the kept wires FIXED did not help (28 GB).
      - Run 10 with the threshold ECO (runs/run11_closure.rst): setup and hold pass at sign-off;
-       every wire identical to run 10's. The held-net route: on the platform's gcd design only
-       so far (8 nets, 0 violations, 423 kept wires unchanged); on this block, runs/runs.rst
+       every wire identical to run 10's. The held-net route on run 12 (runs/run12_closure.rst):
+       172 nets in the buffer round and one in the route cleanup, 0 violations, every kept wire
+       written back unchanged
    * - 28
      - A database written after extraction carries every wire encoded anew, and its GDS lost
        three M2 shapes (sign-off ``lvs``, item gds/wires).
@@ -247,3 +248,12 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - Trim pads are spread from the driver to the pin, and a moved gate gets a tap buffer every
        30 um on its way.
      - Hold at global routing (run 11, runs/run11_closure.rst)
+   * - 30
+     - The restitch of the scan chains after the tree looked for the port buffer in front of
+       ``scan_out`` only; where the repair had put a wire buffer there, the port moved alone and
+       its old net, still named after the port, kept its buffers (five ports).
+     - high
+     - The stitch walks back from the port through every buffer whose output has no other load
+       and moves the first one's input (5ba446e).
+     - Found by sign-off equiv, rtl, structure and electrical on run 12; the fix is not yet laid
+       out: open

@@ -131,7 +131,20 @@ timing are estimates.
      - none at global routing
      - 0 (run 10's wires, unchanged)
 
-Runs 6, 7 and 10 are routed; run 10's picture is runs/layout_run10_routed.png. The routed layout is runs/layout_routed.png and the final routing
+   * - 12 run 11's tree and route repair routed from an empty build; held-net ECO route and route
+       cleanup (runs/run12_closure.rst)
+     - feec426 (flow 751d820 to routing, 1492700 and a158bb8 after)
+     - GDS and full ``signoff run`` (SIGNOFF FAIL: equiv, rtl, structure, electrical on the
+       scan_out ports; open: clock slew, record)
+     - 92,749
+     - 14,168 (sign-off's cell area)
+     - +6.0 (sign-off, SS)
+     - 0.0
+     - +9.6 (sign-off, FF)
+     - none at global routing
+     - 0 (router's checker and deck, after the route cleanup)
+
+Runs 6, 7, 10 and 12 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 

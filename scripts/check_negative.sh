@@ -3,6 +3,9 @@
 set -u
 
 scratch=$ISPICA_SCRATCH
+# The damaged copies live in the scratch folder, so every path they name must be absolute
+ISPICA_DB=$(realpath "$ISPICA_DB")
+ISPICA_CONFIG=$(realpath "$ISPICA_CONFIG")
 rm -rf "$scratch"
 mkdir -p "$scratch"
 ln -s "$(dirname "$ISPICA_DB")/1_synth.odb" "$scratch/1_synth.odb"
