@@ -41,7 +41,9 @@ proc net_driver {net {through_buffers 0}} {
         if {$driver eq ""} {
             return ""
         }
-        if {!$through_buffers || ![string match BUF* [[$driver getMaster] getName]]} {
+        # BUF* and the HB* hold cells are both non-inverting buffers (Liberty function "A")
+        set master [[$driver getMaster] getName]
+        if {!$through_buffers || !([string match BUF* $master] || [string match HB* $master])} {
             return $driver
         }
         set net [[$driver findITerm A] getNet]

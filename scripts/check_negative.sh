@@ -99,10 +99,29 @@ TCL
 openroad -no_init -exit "$scratch/intrude.tcl" > "$scratch/intrude.log" 2>&1
 intrude_status=$?
 
+# Put an inverter into the scan link in front of the second flop of chain 0 (the chain check steps
+# through buffers and hold cells, never through an inverter)
+second=$(awk '!/^[[:space:]]*#/ && NF >= 3 && $1 == 0 && $2 == 1 { print $3; exit }' "$ISPICA_CHAINS")
+cat > "$scratch/invert.tcl" <<TCL
+read_db $ISPICA_DB
+set block [ord::get_db_block]
+set flop [\$block findInst {$second}]
+set si [\$flop findITerm SI]
+set net [\$si getNet]
+set inverter [odb::dbInst_create \$block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] scan_link_inverter]
+set inverted [odb::dbNet_create \$block scan_link_inverted]
+\$si disconnect
+[\$inverter findITerm A] connect \$net
+[\$inverter findITerm Y] connect \$inverted
+\$si connect \$inverted
+write_db $scratch/inverted.odb
+TCL
+openroad -no_init -exit "$scratch/invert.tcl" > "$scratch/invert.log" 2>&1
+
 # Raise the top routing layer to M8
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' "$ISPICA_CONFIG" > "$scratch/config_m8.mk"
 
-echo "Running the check on four damaged inputs, and a fifth on a routed database"
+echo "Running the check on five damaged inputs, and a sixth on a routed database"
 start_check macro_orientation "$scratch/rotated.odb" "$ISPICA_CONFIG"
 rotated=$!
 start_check routing_layers "$ISPICA_DB" "$scratch/config_m8.mk"
@@ -119,18 +138,21 @@ wait $unblocked
 expect_failure "notch open on M5" notch_obstructions $?
 wait $unreserved
 expect_failure "spare cells of one place removed" eco_room $?
-cases=4
+start_check chain_structure "$scratch/inverted.odb" "$ISPICA_CONFIG"
+wait $!
+expect_failure "an inverter in a scan link of chain 0" chain_structure $?
+cases=5
 if [ $intrude_status -eq 3 ]; then
     echo "Negative test not run: a wire into the notch needs a routed database, and this one has no wire"
 elif [ $intrude_status -ne 0 ]; then
     echo "missed: the wire into the notch could not be added (exit $intrude_status, $scratch/intrude.log)"
     failures=$((failures + 1))
-    cases=5
+    cases=6
 else
     start_check notch_routing "$scratch/intruded.odb" "$ISPICA_CONFIG"
     wait $!
     expect_failure "a signal wire 5 um into the notch on M4" notch_routing $?
-    cases=5
+    cases=6
 fi
 
 echo "$((cases - failures)) passed, $failures failed"
