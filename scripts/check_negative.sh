@@ -41,7 +41,8 @@ set inst [[ord::get_db_block] findInst u_slice_a/u_stack_2/u_ram]
 \$inst setPlacementStatus FIRM
 write_db $scratch/rotated.odb
 TCL
-openroad -no_init -exit "$scratch/rotate.tcl" > "$scratch/rotate.log" 2>&1
+openroad -no_init -exit "$scratch/rotate.tcl" > "$scratch/rotate.log" 2>&1 &
+rotate_job=$!
 
 # Remove the notch obstruction on M5
 cat > "$scratch/unblock.tcl" <<TCL
@@ -53,7 +54,8 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 }
 write_db $scratch/unblocked.odb
 TCL
-openroad -no_init -exit "$scratch/unblock.tcl" > "$scratch/unblock.log" 2>&1
+openroad -no_init -exit "$scratch/unblock.tcl" > "$scratch/unblock.log" 2>&1 &
+unblock_job=$!
 
 # Remove the spare cells of one reserved place
 cat > "$scratch/unreserve.tcl" <<TCL
@@ -66,7 +68,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 write_db $scratch/unreserved.odb
 TCL
-openroad -no_init -exit "$scratch/unreserve.tcl" > "$scratch/unreserve.log" 2>&1
+openroad -no_init -exit "$scratch/unreserve.tcl" > "$scratch/unreserve.log" 2>&1 &
+unreserve_job=$!
 
 # On a routed database, add a signal wire on M4 that ends 5 um inside the notch's corner
 cat > "$scratch/intrude.tcl" <<TCL
@@ -96,8 +99,8 @@ set encoder [odb::dbWireEncoder]
 \$encoder end
 write_db $scratch/intruded.odb
 TCL
-openroad -no_init -exit "$scratch/intrude.tcl" > "$scratch/intrude.log" 2>&1
-intrude_status=$?
+openroad -no_init -exit "$scratch/intrude.tcl" > "$scratch/intrude.log" 2>&1 &
+intrude_job=$!
 
 # Put an inverter into the scan link in front of the second flop of chain 0 (the chain check steps
 # through buffers and hold cells, never through an inverter)
@@ -116,7 +119,13 @@ set inverted [odb::dbNet_create \$block scan_link_inverted]
 \$si connect \$inverted
 write_db $scratch/inverted.odb
 TCL
-openroad -no_init -exit "$scratch/invert.tcl" > "$scratch/invert.log" 2>&1
+openroad -no_init -exit "$scratch/invert.tcl" > "$scratch/invert.log" 2>&1 &
+invert_job=$!
+
+# The damaged copies are written side by side
+wait $rotate_job $unblock_job $unreserve_job $invert_job
+wait $intrude_job
+intrude_status=$?
 
 # Raise the top routing layer to M8
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' "$ISPICA_CONFIG" > "$scratch/config_m8.mk"
@@ -130,6 +139,8 @@ start_check notch_obstructions "$scratch/unblocked.odb" "$ISPICA_CONFIG"
 unblocked=$!
 start_check eco_room "$scratch/unreserved.odb" "$ISPICA_CONFIG"
 unreserved=$!
+start_check chain_structure "$scratch/inverted.odb" "$ISPICA_CONFIG"
+inverted=$!
 wait $rotated
 expect_failure "one macro turned R90" macro_orientation $?
 wait $raised
@@ -138,8 +149,7 @@ wait $unblocked
 expect_failure "notch open on M5" notch_obstructions $?
 wait $unreserved
 expect_failure "spare cells of one place removed" eco_room $?
-start_check chain_structure "$scratch/inverted.odb" "$ISPICA_CONFIG"
-wait $!
+wait $inverted
 expect_failure "an inverter in a scan link of chain 0" chain_structure $?
 cases=5
 if [ $intrude_status -eq 3 ]; then
