@@ -79,6 +79,17 @@ export ISPICA_CLOCK_GATE_SINKS = 128
 export ISPICA_CLOCK_GATE_SPAN = 100
 # Longest clock wire without a buffer below the taps and gates, in um
 export ISPICA_CLOCK_BUFFER_DISTANCE = 30
+# Leaf clusters of the tree builder: at most this many registers within this diameter in um. With the
+# tool's default diameter of 50 um, leaves of 13 registers within 32 um carried 28 fF and read up to
+# 118 ps of clock slew at TT against 60 (run 12)
+export ISPICA_CLOCK_CLUSTER_SIZE = 16
+export ISPICA_CLOCK_CLUSTER_DIAMETER = 30
+# Registers farther than the reach from their clock buffer get a leaf buffer of their own, one for each
+# group of at most SINKS registers within SPAN um (clock_leaf_repair.tcl; run 12 had leaves of 111 um)
+export ISPICA_CLOCK_LEAF_REACH = 35
+export ISPICA_CLOCK_LEAF_SPAN = 30
+export ISPICA_CLOCK_LEAF_SINKS = 16
+export ISPICA_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export ISPICA_CLOCK_SPACING = 110
 export ISPICA_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export ISPICA_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L

@@ -396,5 +396,6 @@ puts "Clock: trunk of $::clock_trunk_buffers buffers, [expr {$depth + 1}] from t
 lappend ::clock_tree_nets {*}$gated_nets [[[$block findBTerm reg_clk] getNet] getName]
 # Buffer every long clock wire below the taps and gates: one leaf below a slice B gate copy ran
 # 124 um from its buffer, with 401 ps of clock slew at TT (run 10)
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(ISPICA_CLOCK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(ISPICA_CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
     -distance_between_buffers $::env(ISPICA_CLOCK_BUFFER_DISTANCE) -clk_nets [join $::clock_tree_nets " "]]

@@ -339,6 +339,9 @@ if {[dict size $::clock_tap_info]} {
         puts "Clock: rule [$rule getName] on $count trunk, tap and pad nets"
     }
 }
+
+# Dummy loads held at their size, and the far registers of long leaves on leaf buffers of their own
+source $::env(ISPICA_FLOW_DIR)/scripts/clock_leaf_repair.tcl
 detailed_placement
 
 # Stitch the chains again by clock leaf, now that the leaves are known: chained neighbours on one leaf

@@ -1,0 +1,91 @@
+# Clock leaves: dummy loads held at their size, and far registers given a buffer of their own
+#
+# On the routed base of run 12, 143 register clock pins were over the clock slew limit at TT (worst
+# 206 ps). Two causes were read from sign-off's parasitics:
+# - The tree builder's dummy loads (clkload*, about 830) had been resized by the later repairs, up to
+#   INVx13 and CKINVDCx20 and into the SLVT flavour, so that their input pins loaded the leaf nets: one
+#   slice B leaf of 13 registers within 32 um of its buffer carried 28 fF and read 118 ps.
+# - 27 nets of the tree builder's lowest levels drove registers more than 45 um from their buffer, up
+#   to 111 um, with 10 to 16 fF of wire each.
+# The first is fixed by marking every dummy load dont_touch, which the repairs respect; the second by
+# splitting each such net: its far registers, in groups of at most ISPICA_CLOCK_LEAF_SINKS whose box
+# is at most ISPICA_CLOCK_LEAF_SPAN um on a side, each get a buffer at their centre. The split uses
+# split_pins and pin_centre of clock_gate_split.tcl, which the same session has sourced before the
+# tree was built.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set loads 0
+foreach inst [$block getInsts] {
+    if {[string match clkload* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr loads
+    }
+}
+puts "Clock: $loads dummy loads held at their size"
+
+set reach [expr {$::env(ISPICA_CLOCK_LEAF_REACH) * $dbu}]
+set master [[ord::get_db] findMaster $::env(ISPICA_CLOCK_LEAF_BUFFER)]
+if {$master eq "NULL"} {
+    error "clock leaf buffer $::env(ISPICA_CLOCK_LEAF_BUFFER) not found"
+}
+
+# Collect the nets first: the split creates nets of its own
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+        } elseif {[[$pin getMTerm] getName] eq "CLK" && [[$pin getInst] getMaster] ne "NULL"
+                  && [[[$pin getInst] getMaster] isSequential]} {
+            lappend sinks $pin
+        }
+    }
+    if {$driver eq "" || ![llength $sinks]} {
+        continue
+    }
+    lassign [pin_centre $driver] from_x from_y
+    set far [lmap pin $sinks {
+        lassign [pin_centre $pin] x y
+        expr {abs($x - $from_x) + abs($y - $from_y) > $reach ? $pin : [continue]}
+    }]
+    if {[llength $far]} {
+        lappend candidates [list $net $far]
+    }
+}
+
+set split 0
+set added 0
+set span [expr {round($::env(ISPICA_CLOCK_LEAF_SPAN) * $dbu)}]
+foreach candidate $candidates {
+    lassign $candidate net far
+    foreach group [split_pins $far $::env(ISPICA_CLOCK_LEAF_SINKS) $span] {
+        set name clock_leaf_[incr ::clock_leaf_count]
+        set inst [odb::dbInst_create $block $master $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $leaf
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            lassign [pin_centre $pin] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $pin disconnect
+            $pin connect $leaf
+        }
+        set count [llength $group]
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+        incr added
+    }
+    incr split
+}
+puts "Clock: $split nets with registers over $::env(ISPICA_CLOCK_LEAF_REACH) um from their buffer split by $added leaf buffers"
