@@ -43,7 +43,10 @@ final:
 # their nets (eco_route.tcl); each step is a run of its own. A buffer round is kept if it removes
 # slew misses, gains setup, or gains hold at equal setup; the rounds stop at the first that is not
 # kept, fails, or once nothing fails. ECO_ROUNDS counts buffer rounds. Last, the nets that the detailed
-# route left with violations are routed again (route_cleanup.tcl), which writes 5_route.odb.
+# route left with violations are routed again (route_cleanup.tcl), which writes 5_route.odb, and that
+# is measured once more: its worst endpoints are the flow's figures that compare-timing sets against
+# sign-off. On run 12 the round-2 figures were compared with 6_final, and the one endpoint apart,
+# m_desc_tdata[6] by 12.8 ps, lies on a net that the cleanup had routed again.
 ECO_ROUNDS ?= 1
 # The router's markers of the variant's full detailed route; a variant without one (the late change)
 # gives none
@@ -80,6 +83,9 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl 
 	cp $(RESULTS)/5_4_eco_$$best.odb $(RESULTS)/5_4_eco.odb
 	ISPICA_CLEAN_INPUT=5_4_eco ISPICA_CLEAN_OUTPUT=5_route ISPICA_CLEAN_REPORT=$(CLEAN_REPORT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_cleanup
+	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=clean $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_clean_measure
+	echo "ECO: after the route cleanup: $$(cat $(RESULTS)/5_4_eco_clean.txt)"
+	cp $(REPORTS)/5_4_eco_round_clean_endpoints.rpt $(REPORTS)/5_4_eco_endpoints.rpt
 
 eco: $(RESULTS)/5_4_eco.odb
 

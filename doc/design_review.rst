@@ -255,5 +255,13 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - high
      - The stitch walks back from the port through every buffer whose output has no other load
        and moves the first one's input (5ba446e).
-     - Found by sign-off equiv, rtl, structure and electrical on run 12; the fix is not yet laid
-       out: open
+     - Found by sign-off equiv, rtl, structure and electrical on run 12; laid out in run 13, not
+       yet signed off: open
+   * - 31
+     - Clock leaves of the tree builder's default clusters (up to 50 um) and of its lowest levels
+       (registers up to 111 um from their buffer) carried up to 28 fF, and 143 register clock pins
+       read over 60 ps at TT at sign-off; the flow's estimate showed none.
+     - high
+     - Clusters of at most 16 registers within 30 um; dummy loads held at their size; registers
+       more than 35 um from their buffer get a leaf buffer per group (00a892b).
+     - Sign-off clock slew on run 13 (runs/run13_closure.rst): open until measured

@@ -144,6 +144,18 @@ timing are estimates.
      - none at global routing
      - 0 (router's checker and deck, after the route cleanup)
 
+   * - 13 clusters of 16 within 30 um, dummy loads held, leaf buffers for far registers; chain
+       check through hold cells (runs/run13_closure.rst)
+     - feec426 (flow 00a892b)
+     - detailed routing, running when recorded
+     - 92,749
+     - not measured
+     - +15.4 (global routing, flow)
+     - 0.0
+     - +10.7 (global routing, flow)
+     - none at global routing
+     - not routed when recorded
+
 Runs 6, 7, 10 and 12 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.

@@ -3,7 +3,8 @@
 # ISPICA_ECO_STEP is measure, repair or route, and ISPICA_ECO_ROUND the round. Each step is a run of
 # its own: the router needs up to 43 GB on this block at 8 threads, and a run that also holds the
 # extraction and both corners' parasitics was stopped by the memory limit (run 10).
-#   measure  round 0 reads 5_3_fillcell.odb, a later round its own result; extract, write the SPEF,
+#   measure  round 0 reads 5_3_fillcell.odb, a later round its own result, round clean the route
+#            cleanup's 5_route.odb; extract, write the SPEF,
 #            read it for each corner, and write the figures to 5_4_eco_N.txt
 #   repair   read the last kept round (ISPICA_ECO_PREVIOUS, else N-1) and its SPEF, repair slew,
 #            setup and hold, legalize the changed cells,
@@ -14,10 +15,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ISPICA_ECO_STEP)
 set round $::env(ISPICA_ECO_ROUND)
-set previous [expr {[info exists ::env(ISPICA_ECO_PREVIOUS)] ? $::env(ISPICA_ECO_PREVIOUS) : $round - 1}]
+set previous [expr {[info exists ::env(ISPICA_ECO_PREVIOUS)] ? $::env(ISPICA_ECO_PREVIOUS) : ([string is integer -strict $round] ? $round - 1 : 0)}]
 switch $step {
     measure {
-        load_design [expr {$round == 0 ? "5_3_fillcell.odb" : "5_4_eco_$round.odb"}] 5_route.sdc
+        # Round "clean" measures the route cleanup's result, 5_route.odb, which becomes 6_final
+        load_design [expr {$round == 0 ? "5_3_fillcell.odb" : ($round eq "clean" ? "5_route.odb" : "5_4_eco_$round.odb")}] 5_route.sdc
     }
     repair {
         load_design [expr {$previous == 0 ? "5_3_fillcell.odb" : "5_4_eco_$previous.odb"}] 5_route.sdc
@@ -77,7 +79,7 @@ if {[info exists ::env(OR_SEED)]} {
 }
 
 if {$step eq "measure"} {
-    if {$round == 0} {
+    if {$round eq "0"} {
         # The timer's figure after extraction alone, before the SPEF is read back, for the record
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         measure "extraction not read"
