@@ -66,8 +66,9 @@ Stages
        and +8.63); no overflow (27.5% of the tracks used). No clock net drives a register more
        than 45 um from its driver (run 12's 6_final: 27 nets).
    * - detailed routing
-     - started 13:17 with 8 threads
-     - running when this record was written
+     - started with 8 threads; over 2 hours 10 minutes when this record was written
+     - violations after the first three passes 31,848, 6,271 and 4,980 (run 12: 43,240, 7,287 and
+       5,758); 38.7 GB resident in the second pass
 
 Clock slew at TT has not been measured on run 13: the flow's own estimate of clock wires missed
 it on run 12 (none over at global routing), so only sign-off's extraction after the detailed
