@@ -6,6 +6,9 @@ module scan_shift_tb;
 
   localparam int CHAINS = 16;
   localparam int MARGIN = 64;
+  // Bits compared beyond the search window: at the longest delay searched, this many output bits are
+  // still matched against the input stream
+  localparam int COMPARED = 256;
   localparam int MAX_CYCLES = 8192;
 
   // Ports
@@ -216,8 +219,9 @@ module scan_shift_tb;
       if (pattern[index] == 0) pattern[index] = 32'h1;
     end
 
-    // Shift long enough to fill the longest chain and flush it past the search window
-    cycles = 2 * (longest + MARGIN);
+    // Shift long enough to fill the longest chain, pass the search window, and compare COMPARED bits
+    // more at its far end
+    cycles = longest + MARGIN + COMPARED;
     if (cycles > MAX_CYCLES) begin
       $display("FAIL: a chain of %0d stages needs more than the %0d recorded cycles", longest, MAX_CYCLES);
       $fatal(1);
