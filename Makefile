@@ -52,8 +52,14 @@ ECO_ROUNDS ?= 1
 # gives none
 CLEAN_REPORT ?= $(REPORTS)/5_route_drc.rpt
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
+# After the route cleanup, leaves with a register clock pin over the clock slew target at TT are split
+# and routed again (flow/scripts/clock_slew_eco.tcl), and the result is kept if fewer pins are over the
+# limit. The late change keeps the base's clock tree, so its variant passes CLOCK_ECO=no.
+CLOCK_ECO ?= yes
+CLOCK_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_slew_eco.tcl
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/eco_threshold.tcl \
-		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl flow/scripts/route_cleanup.tcl
+		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl flow/scripts/route_cleanup.tcl \
+		flow/scripts/clock_slew_eco.tcl flow/scripts/clock_split_procs.tcl
 	rm -f $(RESULTS)/5_4_eco_*
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=0 $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_0_measure
 	ISPICA_VT_INPUT=5_3_fillcell ISPICA_VT_SPEF=5_4_eco_0 ISPICA_VT_OUTPUT=5_4_eco_1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold.tcl \
@@ -83,6 +89,26 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl 
 	cp $(RESULTS)/5_4_eco_$$best.odb $(RESULTS)/5_4_eco.odb
 	ISPICA_CLEAN_INPUT=5_4_eco ISPICA_CLEAN_OUTPUT=5_route ISPICA_CLEAN_REPORT=$(CLEAN_REPORT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_cleanup
+ifeq ($(CLOCK_ECO),yes)
+	rm -f $(RESULTS)/5_5_clock*
+	ISPICA_CLOCK_STEP=measure ISPICA_CLOCK_INPUT=5_route ISPICA_CLOCK_LABEL=before $(CLOCK_STEP) RUN_LOG_NAME_STEM=5_5_clock_measure_before \
+		|| { echo "Clock ECO: the measure failed, and the route cleanup's database is kept"; exit 0; }; \
+	read over worst nets < $(RESULTS)/5_5_clock_before.txt; \
+	if [ "$$nets" -eq 0 ]; then echo "Clock ECO: no leaf over the target"; exit 0; fi; \
+	for step in repair route; do \
+		ISPICA_CLOCK_STEP=$$step $(CLOCK_STEP) RUN_LOG_NAME_STEM=5_5_clock_$$step \
+			|| { echo "Clock ECO: the $$step step failed, and the route cleanup's database is kept"; exit 0; }; \
+	done; \
+	ISPICA_CLOCK_STEP=measure ISPICA_CLOCK_INPUT=5_5_clock ISPICA_CLOCK_LABEL=after $(CLOCK_STEP) RUN_LOG_NAME_STEM=5_5_clock_measure_after \
+		|| { echo "Clock ECO: the measure after the split failed, and the route cleanup's database is kept"; exit 0; }; \
+	read new_over new_worst new_nets < $(RESULTS)/5_5_clock_after.txt; \
+	if awk -v n=$$over -v w=$$worst -v nn=$$new_over -v nw=$$new_worst 'BEGIN { exit !(nn < n || (nn == n && nw < w - 0.5)) }'; then \
+		echo "Clock ECO: kept, $$over -> $$new_over pins over the limit, worst $$worst -> $$new_worst ps"; \
+		cp $(RESULTS)/5_5_clock.odb $(RESULTS)/5_route.odb; \
+	else \
+		echo "Clock ECO: not kept, $$over -> $$new_over pins over the limit, worst $$worst -> $$new_worst ps"; \
+	fi
+endif
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=clean $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_clean_measure
 	echo "ECO: after the route cleanup: $$(cat $(RESULTS)/5_4_eco_clean.txt)"
 	cp $(REPORTS)/5_4_eco_round_clean_endpoints.rpt $(REPORTS)/5_4_eco_endpoints.rpt

@@ -88,7 +88,7 @@ eco-layout:
 	$(MAKE) --no-print-directory eco-verify ECO_CHECK_DB=$(ECO_OUT)
 ifneq ($(ECO_ROUTED),)
 	cp $(ECO_RESULTS)/5_3_fillcell.sdc $(ECO_RESULTS)/5_route.sdc
-	$(MAKE) --no-print-directory eco VARIANT=$(ECO_VARIANT) ECO_ROUNDS=$(ECO_REPAIR_ROUNDS) CLEAN_REPORT=none
+	$(MAKE) --no-print-directory eco VARIANT=$(ECO_VARIANT) ECO_ROUNDS=$(ECO_REPAIR_ROUNDS) CLEAN_REPORT=none CLOCK_ECO=no
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
 		FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp do-finish do-gds
 	cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v

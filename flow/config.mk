@@ -90,6 +90,10 @@ export ISPICA_CLOCK_LEAF_REACH = 35
 export ISPICA_CLOCK_LEAF_SPAN = 30
 export ISPICA_CLOCK_LEAF_SINKS = 16
 export ISPICA_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+# Clock slew ECO on the routed block (clock_slew_eco.tcl): the specification's limit at TT, and the
+# target below it from which a leaf is split, since the split leaves are routed again
+export ISPICA_CLOCK_SLEW_LIMIT = 60
+export ISPICA_CLOCK_SLEW_TARGET = 50
 export ISPICA_CLOCK_SPACING = 110
 export ISPICA_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export ISPICA_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L

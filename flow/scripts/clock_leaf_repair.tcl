@@ -10,7 +10,7 @@
 # The first is fixed by marking every dummy load dont_touch, which the repairs respect; the second by
 # splitting each such net: its far registers, in groups of at most ISPICA_CLOCK_LEAF_SINKS whose box
 # is at most ISPICA_CLOCK_LEAF_SPAN um on a side, each get a buffer at their centre. The split uses
-# split_pins and pin_centre of clock_gate_split.tcl, which the same session has sourced before the
+# split_pins and pin_centre of clock_split_procs.tcl, which clock_gate_split.tcl has sourced before the
 # tree was built.
 
 set block [ord::get_db_block]
