@@ -300,8 +300,9 @@ are 0, and ``reg_ack`` stays 0 until that reset has ended. doc/interface.rst (Re
 Scan chains
 -----------
 
-The block has 16 chains, stitched by location. Chains 0 to 14 are on ``clk`` and hold 678 or 679
-flops each, and chain 15 is on ``reg_clk`` with 82 flops. They shift at 100 MHz with ``scan_en`` at
+The block has 16 chains, stitched by location after placement and again by clock leaf after the
+tree. Chains 0 to 14 are on ``clk`` and hold 762 flops each, and chain 15 is on ``reg_clk`` with 82
+flops (base revision, run 14's chain report). They shift at 100 MHz with ``scan_en`` at
 1. Every scan flop has only an inverting output, so each bit arrives at ``scan_out`` inverted once
 for every stage it passed. The flow writes each chain's order to ``scan_chains.txt`` in the
 revision's reports.
@@ -316,7 +317,7 @@ revision's reports.
    * - 0 to 14
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 678 or 679
+     - 762
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``reg_clk``
