@@ -55,10 +55,14 @@ if {$step eq "measure"} {
     read_db $::env(RESULTS_DIR)/$::env(ISPICA_CLOCK_INPUT).odb
     read_sdc $::env(RESULTS_DIR)/5_route.sdc
     set_propagated_clock [all_clocks]
+    # The timer keeps its earlier estimate after extract_parasitics alone (eco_timing.tcl), so the
+    # extracted wires are written and read back
+    set label $::env(ISPICA_CLOCK_LABEL)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_5_clock_$label.spef
+    read_spef $::env(RESULTS_DIR)/5_5_clock_$label.spef
 
-    set label $::env(ISPICA_CLOCK_LABEL)
     set over_limit 0
     set worst 0.0
     set pins 0
