@@ -16,6 +16,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The supply pins are tied first: global_connect leaves a dont_touch cell as it is, and on run 14 the
+# 686 dummy loads reached sign-off with their VDD and VSS pins on no net
+global_connect
 set loads 0
 foreach inst [$block getInsts] {
     if {[string match clkload* [$inst getName]]} {

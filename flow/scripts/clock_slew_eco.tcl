@@ -189,7 +189,6 @@ if {$step eq "repair"} {
         set height [[$copy getMaster] getHeight]
         $copy setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
         $copy setPlacementStatus PLACED
-        $copy setDoNotTouch 1
         lappend copies $copy
         foreach touched_net [list $net $leaf {*}[dict values $inputs]] {
             dict set touched [$touched_net getName] $touched_net
