@@ -72,7 +72,14 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl 
 		failed=""; \
 		for step in repair route measure; do \
 			ISPICA_ECO_STEP=$$step ISPICA_ECO_ROUND=$$round ISPICA_ECO_PREVIOUS=$$best $(ECO_STEP) \
-				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step || { failed=$$step; break; }; \
+				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$step && continue; \
+			if [ $$step = route ] && [ -f $(RESULTS)/5_4_eco_$$round.odb ] \
+				&& ISPICA_CLEAN_INPUT=5_4_eco_$$round ISPICA_CLEAN_OUTPUT=5_4_eco_$$round \
+				ISPICA_CLEAN_REPORT=$(REPORTS)/5_4_eco_$${round}_drc.rpt $(ORFS) run \
+				RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_cleanup; then \
+				continue; \
+			fi; \
+			failed=$$step; break; \
 		done; \
 		if [ -n "$$failed" ]; then echo "ECO: round $$round failed in its $$failed step and is not kept"; break; fi; \
 		read new_setup new_total new_hold new_slews < $(RESULTS)/5_4_eco_$$round.txt; \

@@ -294,51 +294,10 @@ proc eco_route_once {route_args} {
     return $violations
 }
 
-# Route the changed nets with every other wire held. Markers left between a changed net and a held
-# one cannot be cleared while the held net keeps its wire: round 2 of run 14's timing ECO ended with
-# two M2 shorts, each against a held net. So the nets that the markers name lose their wires, every
-# net gets its guides again from a full global route (as in route_cleanup.tcl), and the route runs
-# again, up to three times; violations left after the third fail the step.
+# Route the changed nets with every other wire held, and fail on any violation left
 proc eco_route_changed_nets {route_args} {
-    set block [ord::get_db_block]
-    set index [lsearch -exact $route_args -output_drc]
-    if {$index < 0} {
-        error "ECO route: the route's arguments name no -output_drc report"
-    }
-    set report [lindex $route_args $index+1]
-    for {set try 1} {1} {incr try} {
-        set violations [eco_route_once $route_args]
-        if {$violations == 0} {
-            return
-        }
-        if {$try == 3} {
-            error "ECO route: $violations violations left after $try routes of the changed nets"
-        }
-        set nets [dict create]
-        set input [open $report]
-        while {[gets $input line] >= 0} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                dict set nets $name 1
-            }
-        }
-        close $input
-        if {[dict size $nets] == 0} {
-            error "ECO route: the $violations markers of $report name no net"
-        }
-        dict for {name flag} $nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "ECO route: no net $name"
-            }
-            if {[$net isSpecial]} {
-                error "ECO route: $name is a supply net"
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        puts "ECO route: route $try left $violations violations; their [dict size $nets] nets lose their wires and are routed again: [dict keys $nets]"
-        global_route -allow_congestion
+    set violations [eco_route_once $route_args]
+    if {$violations > 0} {
+        error "ECO route: $violations violations left by the route of the changed nets"
     }
 }

@@ -155,8 +155,14 @@ if {$step eq "route"} {
         error "ECO round $round: 5_4_eco_${round}_grt.odb holds no global route"
     }
     source $::env(ISPICA_FLOW_DIR)/scripts/eco_route.tcl
-    eco_route_changed_nets $route_args
+    set violations [eco_route_once $route_args]
     filler_placement $::env(FILL_CELLS)
     global_connect
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+    # Markers against held nets cannot be cleared while those nets keep their wires (run 14, round
+    # 2: two M2 shorts). The database is written with them, and the Makefile then routes the nets
+    # that the markers name again in a run of its own (route_cleanup.tcl).
+    if {$violations > 0} {
+        error "ECO round $round: $violations violations left by the route of the changed nets"
+    }
 }
