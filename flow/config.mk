@@ -90,6 +90,8 @@ export ISPICA_CLOCK_LEAF_REACH = 35
 export ISPICA_CLOCK_LEAF_SPAN = 30
 export ISPICA_CLOCK_LEAF_SINKS = 16
 export ISPICA_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+# A far register moves first to a nearer leaf of its own subtree, at most this many to any leaf
+export ISPICA_CLOCK_LEAF_TAKE = 4
 # Clock slew ECO on the routed block (clock_slew_eco.tcl): the specification's limit at TT, and the
 # target below it from which a leaf is split, since the split leaves are routed again
 export ISPICA_CLOCK_SLEW_LIMIT = 60

@@ -63,6 +63,115 @@ foreach net [$block getNets] {
     }
 }
 
+# A far register first moves to the nearest other leaf of the same kind whose buffer lies within the
+# reach: below the same clock gate for a gated register, below any free tap for a free one (the taps
+# are trimmed to one arrival), with at most ISPICA_CLOCK_LEAF_TAKE registers added to any leaf. A leaf
+# buffer of its own adds a stage: on run 14 the port register u_egress/egress_release sat alone behind
+# one, 87.5 ps after its group's mean at SS against the 47 ps allowed, and no other leaf of its own
+# tap lay within the reach.
+proc clock_same_root {a b} {
+    if {$a eq $b} {
+        return 1
+    }
+    set free {^clock_tap_(west|east|s_axis|m_axis)[_a-z0-9]*$}
+    return [expr {[regexp $free $a] && [regexp $free $b] && ![string match *_gates $a] && ![string match *_gates $b]}]
+}
+proc clock_subtree_root {net} {
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clock_(tap|trunk)} $name]} {
+            return $name
+        }
+        set next ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                set next [$pin getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return $name
+        }
+        set net $next
+    }
+}
+set leaves {}
+foreach candidate $candidates {
+    lassign $candidate net far
+    lappend leaves $net
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && $net ni $leaves} {
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal] && [[$pin getMTerm] getName] eq "CLK" && [[[$pin getInst] getMaster] isSequential]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+}
+set leaf_driver [dict create]
+set leaf_root [dict create]
+foreach net $leaves {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            dict set leaf_driver $net [pin_centre $pin]
+            dict set leaf_root $net [clock_subtree_root $net]
+        }
+    }
+}
+set taken [dict create]
+set moved 0
+set kept_candidates {}
+foreach candidate $candidates {
+    lassign $candidate net far
+    if {![dict exists $leaf_root $net]} {
+        lappend kept_candidates $candidate
+        continue
+    }
+    set root [dict get $leaf_root $net]
+    set left {}
+    foreach pin $far {
+        lassign [pin_centre $pin] x y
+        set best ""
+        set best_distance $reach
+        dict for {other centre} $leaf_driver {
+            if {$other eq $net || ![clock_same_root [dict get $leaf_root $other] $root]
+                || ([dict exists $taken $other] && [dict get $taken $other] >= $::env(ISPICA_CLOCK_LEAF_TAKE))} {
+                continue
+            }
+            lassign $centre ox oy
+            set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+            if {$distance <= $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            lappend left $pin
+        } else {
+            $pin disconnect
+            $pin connect $best
+            dict incr taken $best
+            incr moved
+        }
+    }
+    if {[llength $left]} {
+        lappend kept_candidates [list $net $left]
+    }
+}
+set candidates $kept_candidates
+puts "Clock: $moved far registers moved to a nearer leaf of their own subtree"
+
 set split 0
 set added 0
 set span [expr {round($::env(ISPICA_CLOCK_LEAF_SPAN) * $dbu)}]
