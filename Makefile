@@ -42,12 +42,13 @@ final:
 # no cell and no wire, and is extracted again. Later rounds add buffers for slew and hold and route
 # their nets (eco_route.tcl); each step is a run of its own. A buffer round is kept if it removes
 # slew misses, gains setup, or gains hold at equal setup; the rounds stop at the first that is not
-# kept, fails, or once nothing fails. ECO_ROUNDS counts buffer rounds. Last, the nets that the detailed
+# kept, fails, or once nothing fails. ECO_ROUNDS counts buffer rounds: two, since run 14's round 2 left one
+# of the 8 nets it buffered over the slew limit. Last, the nets that the detailed
 # route left with violations are routed again (route_cleanup.tcl), which writes 5_route.odb, and that
 # is measured once more: its worst endpoints are the flow's figures that compare-timing sets against
 # sign-off. On run 12 the round-2 figures were compared with 6_final, and the one endpoint apart,
 # m_desc_tdata[6] by 12.8 ps, lies on a net that the cleanup had routed again.
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 2
 # The router's markers of the variant's full detailed route; a variant without one (the late change)
 # gives none
 CLEAN_REPORT ?= $(REPORTS)/5_route_drc.rpt

@@ -255,8 +255,8 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - high
      - The stitch walks back from the port through every buffer whose output has no other load
        and moves the first one's input (5ba446e).
-     - Found by sign-off equiv, rtl, structure and electrical on run 12; laid out in run 13, not
-       yet signed off: open
+     - Found by sign-off equiv, rtl, structure and electrical on run 12; on run 14 sign-off's
+       equiv, rtl and structure pass (runs/run14_closure.rst)
    * - 31
      - Clock leaves of the tree builder's default clusters (up to 50 um) and of its lowest levels
        (registers up to 111 um from their buffer) carried up to 28 fF, and 143 register clock pins
@@ -264,4 +264,31 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - high
      - Clusters of at most 16 registers within 30 um; dummy loads held at their size; registers
        more than 35 um from their buffer get a leaf buffer per group (00a892b).
-     - Sign-off clock slew on run 13 (runs/run13_closure.rst): open until measured
+     - Sign-off clock slew on run 14: no register clock pin over 60 ps at TT; the flow's own
+       reading at TT, 45.3 ps worst (runs/run14_closure.rst)
+   * - 32
+     - The dummy loads were marked dont_touch before their supply pins were tied, and
+       global_connect leaves a dont_touch cell alone: 686 dummy loads reached sign-off with VDD
+       and VSS on no net (grid and ir, run 14).
+     - high
+     - The leaf repair ties the supplies first (0d1219a).
+     - Sign-off grid and ir on run 14b, whose dummy loads were tied by a one-off run of the same
+       connection; a new tree has not yet been routed with the fix
+   * - 33
+     - The leaf repair gave a far register a buffer of its own, one stage more than its group:
+       the port register ``u_egress/egress_release`` came 87.5 ps after the m_axis group's mean at
+       SS (47 ps allowed). The own check at the tree had shown it (59.7 ps spread at the slow
+       corner) but was not run at that stage.
+     - high
+     - A far register moves first to the nearest leaf of the same kind within 35 um (same gate,
+       or any free tap), and only the rest get leaf buffers (8cf7904).
+     - ``make check-targets`` on the tree built again from run 14's placement: m_axis spread
+       18.7 ps (was 59.7). Not yet routed: open
+   * - 34
+     - A held-net route of the timing ECO cannot clear a short against a held net; run 14's
+       round 2 ended with two M2 shorts and was dropped, leaving hold at -3.7 ps and 14 slew
+       misses in the flow's figures.
+     - medium
+     - The route step writes its database with the markers, and the route cleanup routes the
+       nets they name again in a run of its own (709d15e).
+     - Run 14b: round 2 cleaned to 0 violations and kept (hold +10.1 ps, 1 slew miss)

@@ -4,8 +4,10 @@ Run 13: clock leaves for the slew limit, the chain check and the flow's figure a
 Run 13 is ``make layout VARIANT=base`` on the RTL frozen at feec426, with synthesis and the floorplan
 of run 12 (their inputs unchanged) and placement redone with the scan stitch of 5ba446e. The clock
 tree and everything after it are redone with the clock leaf changes of 00a892b. 8 threads
-throughout. This record was written while the detailed route ran; its later stages, sign-off and
-the own checks on its 6_final are not in it.
+throughout. This record was written while the detailed route ran. The run ended with the session
+that ran it, in the detailed route's fourth pass, and its build folder was lost; run 14
+(runs/run14_closure.rst) repeated it from an empty build with the same files and the same figures
+to that point, and carries its sign-off.
 
 Why: run 12's clock slew
 ------------------------
