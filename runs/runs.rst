@@ -147,16 +147,40 @@ timing are estimates.
    * - 13 clusters of 16 within 30 um, dummy loads held, leaf buffers for far registers; chain
        check through hold cells (runs/run13_closure.rst)
      - feec426 (flow 00a892b)
-     - detailed routing, running when recorded
+     - detailed routing; ended with the session in its fourth pass, build folder lost
      - 92,749
      - not measured
      - +15.4 (global routing, flow)
      - 0.0
      - +10.7 (global routing, flow)
      - none at global routing
-     - not routed when recorded
+     - not routed
 
-Runs 6, 7, 10 and 12 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png. The routed layout is runs/layout_routed.png and the final routing
+   * - 14a run 13's files from an empty build; ECO round 2 dropped (runs/run14_closure.rst)
+     - feec426 (flow 708ef7b to routing, ECO stage 977fc63 and a6c4487)
+     - GDS and full ``signoff run`` (SIGNOFF FAIL: grid, ir, clocks port skew, electrical 14
+       pins, record)
+     - 92,749
+     - 14,070 (sign-off's cell area)
+     - +6.0 (sign-off, SS)
+     - 0.0
+     - +2.2 (sign-off, FF)
+     - none at global routing
+     - 0 (router's checker and deck)
+
+   * - 14b run 14 from ECO round 2 on, with the route cleanup of a round's markers and the dummy
+       loads' supplies tied (runs/run14_closure.rst)
+     - feec426 (as 14a; 709d15e for round 2's cleanup)
+     - GDS and full ``signoff run`` (SIGNOFF FAIL: clocks port skew on 1 register, electrical 1 pin, record)
+     - 92,749
+     - 14,076 (sign-off's cell area)
+     - +6.0 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - none at global routing
+     - 0 (router's checker and deck)
+
+Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 

@@ -324,7 +324,11 @@ proc eco_move_loads {name pin ref} {
 set removed_flops {}
 proc remove_register {name} {
     set inst [find_inst $name]
-    set output [[$inst findITerm QN] getNet]
+    set qn [$inst findITerm QN]
+    if {$qn eq "NULL"} {
+        error "ECO: register $name is a [[$inst getMaster] getName], without the scan flop's QN"
+    }
+    set output [$qn getNet]
     set chain_loads {}
     foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} {
