@@ -123,12 +123,15 @@ endif
 
 eco: $(RESULTS)/5_4_eco.odb
 
-# Layout of one revision, from synthesis to GDS
+# Layout of one revision, from synthesis to GDS. The own layout targets are judged on the tree
+# before routing: run 14 routed for four hours with a port register that the check at the tree
+# had 59.7 ps off its group.
 layout:
 	$(ORFS) synth
 	$(ORFS) floorplan
 	$(ORFS) place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory check-targets VARIANT=$(VARIANT) TARGETS_DB=$(RESULTS)/4_cts.odb
 	$(ORFS) route
 	$(MAKE) --no-print-directory eco VARIANT=$(VARIANT)
 	$(ORFS) finish
