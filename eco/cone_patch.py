@@ -384,6 +384,27 @@ def read_classes(path):
     return resolve
 
 
+# Clock gate copies
+
+def alias_gate_copies(base, revision):
+    """The clock tree splits a large gate into copies named after it (NAME_partN beside NAME), each on
+    the gate's own inputs. The revision's synthesis has the gates alone, so each copy's endpoints
+    take the revision's endpoints of the gate it copies: a changed enable is then patched on every
+    copy, and a copy is neither a removed register nor left out of the comparison."""
+    copies = 0
+    for key in list(base.endpoints):
+        if not key.startswith("d:") or key in revision.endpoints:
+            continue
+        cell = base.endpoints[key][1][1]
+        if not base.cells[cell]["type"].startswith("ICG"):
+            continue
+        original = re.sub(r"_part\d+(?=/)", "", key)
+        if original != key and original in revision.endpoints:
+            revision.endpoints[key] = revision.endpoints[original]
+            copies += 1
+    log(f"Compare: {copies} clock gate copy inputs compared with their gate's inputs in the revision")
+
+
 # Comparison
 
 def compare(base, revision, liberty, work, conflicts, cuts=None, stem="compare"):
@@ -819,6 +840,7 @@ def main():
                     renamed[words[2].replace("\\", "")] = words[1]
     base = Netlist(args.base, "g", renamed)
     revision = Netlist(args.revision, "r")
+    alias_gate_copies(base, revision)
     kinds = {cell["type"] for netlist in (base, revision) for cell in netlist.cells.values()
              if not SEQUENTIAL.match(cell["type"]) and not MACRO.match(cell["type"])}
     liberty = read_liberty(args.libs.split(), kinds)
