@@ -129,4 +129,14 @@ has, since the revision's synthesis has only the original gates, and the removal
 found an ICG without the scan flop's QN (the error message now says so). Two of the revision's
 changed endpoints are gate enables (``u_egress/u_write_gate/u_cell/ENA``,
 ``u_tracker/u_descriptor_gate/u_cell/ENA``) whose copies must be patched alike. eco/cone_patch.py
-has to treat each copy as its gate, for the patch and for eco-verify's comparison. Open.
+has to treat each copy as its gate, for the patch and for eco-verify's comparison.
+
+With that change (60e3b17) the patch on run 14a's routed netlist compares 124 copy inputs with
+their gates, takes out 7 registers and adds 140 cells and 17 flops. The functional ECO, run on its
+own on run 14a's 6_final with that patch, then added 163 cells (at most 500 allowed), moved none,
+took out 5 registers and kept 2 that a logic cell and a hold buffer still read
+(``u_resolver/c_last``, ``u_resolver/m_last``), and routed 328 nets globally. Its held detailed
+route stopped before its first pass with DRT-0222: ``u_flow_control/u_context_2/u_ram/rd_out[49]``
+and ``[50]`` are visited by no guide. Its cell report counted the removed fill as removed cells
+(178,045); the count now leaves fill out (untried). Open: the route of the changed nets at the
+memory's pins, then the revision's ECO stage, final step, verify and sign-off.

@@ -481,7 +481,13 @@ foreach inst [$block getInsts] {
         lappend moved_names $name
     }
 }
-set removed_count [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+# Fill cells taken off a routed base for the change and placed again after it are not counted
+set removed_count 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL" && ![regexp {^(FILLER|DECAP)} [lindex $state 0]]} {
+        incr removed_count
+    }
+}
 set counts [open $report_dir/eco_cells.txt w]
 puts $counts "added $added"
 puts $counts "removed $removed_count"
