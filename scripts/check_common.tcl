@@ -35,6 +35,11 @@ proc read_routed_slow {spef_label} {
         read_liberty $library
     }
     read_db $db_file
+    # As sign-off reads them: the SPEF, the SDC on the annotated wires (its port budgets take the
+    # register nearest the routed mean clock arrival), and the SPEF again, since the SDC's set_load
+    # takes the port nets' wires off the timer. With the SDC read first, an input port path of run
+    # 14b read 22.2 ps here and 13.5 ps in sign-off.
+    read_spef $spef_file
     set ::clock_tree_built 1
     read_sdc flow/constraints/ispica_mbs_func.sdc
     read_spef $spef_file

@@ -16,24 +16,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ISPICA_ECO_STEP)
 set round $::env(ISPICA_ECO_ROUND)
 set previous [expr {[info exists ::env(ISPICA_ECO_PREVIOUS)] ? $::env(ISPICA_ECO_PREVIOUS) : ([string is integer -strict $round] ? $round - 1 : 0)}]
+source $::env(ISPICA_FLOW_DIR)/scripts/worst_endpoints.tcl
+# Measure and repair read the project's SDC only once the wires are annotated (load_routed_design)
 switch $step {
     measure {
         # Round "clean" measures the route cleanup's result, 5_route.odb, which becomes 6_final
-        load_design [expr {$round == 0 ? "5_3_fillcell.odb" : ($round eq "clean" ? "5_route.odb" : "5_4_eco_$round.odb")}] 5_route.sdc
+        load_routed_design [expr {$round == 0 ? "5_3_fillcell.odb" : ($round eq "clean" ? "5_route.odb" : "5_4_eco_$round.odb")}]
     }
     repair {
-        load_design [expr {$previous == 0 ? "5_3_fillcell.odb" : "5_4_eco_$previous.odb"}] 5_route.sdc
+        load_routed_design [expr {$previous == 0 ? "5_3_fillcell.odb" : "5_4_eco_$previous.odb"}]
     }
     route {
         load_design 5_4_eco_${round}_grt.odb 5_route.sdc
+        set_propagated_clock [all_clocks]
     }
     default {
         error "ECO: unknown step $step"
     }
 }
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-source $::env(ISPICA_FLOW_DIR)/scripts/worst_endpoints.tcl
 
 # Extract the layout and annotate both corners from the written SPEF. extract_parasitics alone leaves
 # the timer on its earlier estimate, which read setup about 100 ps better than sign-off (run 7).
@@ -44,9 +45,7 @@ proc annotate {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/$name.spef
     write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    read_routed_timing $spef
 }
 
 # Return setup WNS and TNS with scan_en at 0, hold WNS with it free, and the slew misses, in ps
@@ -79,11 +78,6 @@ if {[info exists ::env(OR_SEED)]} {
 }
 
 if {$step eq "measure"} {
-    if {$round eq "0"} {
-        # The timer's figure after extraction alone, before the SPEF is read back, for the record
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        measure "extraction not read"
-    }
     annotate 5_4_eco_$round
     set result [measure "round $round"]
     set out [open $::env(RESULTS_DIR)/5_4_eco_$round.txt w]
@@ -92,9 +86,7 @@ if {$step eq "measure"} {
 }
 
 if {$step eq "repair"} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$previous.spef
-    }
+    read_routed_timing $::env(RESULTS_DIR)/5_4_eco_$previous.spef
 
     # Repair on the extracted wires: slew and capacitance first (sizes, and buffers on the long nets
     # that sizing cannot carry), then sizes and thresholds for setup, and buffers only for hold
