@@ -557,6 +557,18 @@ if {$routed} {
     # may have left its kept nets without any, and an incremental global route then wrote no
     # guide for the opened nets (DRT-0626, run 12)
     global_route -allow_congestion
+    # A net left with one pin by the change (a memory output whose load was swept) keeps the base's
+    # guides, since the global route skips it, and the detailed route then stops on its pin (DRT-0222,
+    # run 14a's late change): such a net takes no guide, as in the base's own route
+    set stale 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2
+            && [llength [$net getGuides]] > 0} {
+            $net clearGuides
+            incr stale
+        }
+    }
+    puts "ECO: stale guides taken off $stale nets of one pin"
     source $::env(ISPICA_FLOW_DIR)/scripts/eco_route.tcl
     eco_route_changed_nets [list -output_drc $::env(REPORTS_DIR)/5_3_eco_functional_drc.rpt -verbose 1]
     filler_placement $::env(FILL_CELLS)
