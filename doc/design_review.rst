@@ -292,3 +292,27 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - The route step writes its database with the markers, and the route cleanup routes the
        nets they name again in a run of its own (709d15e).
      - Run 14b: round 2 cleaned to 0 violations and kept (hold +10.1 ps, 1 slew miss)
+   * - 35
+     - The flow timed port paths against the reference register that the SDC's port budgets
+       took when the tree was built, which the stage SDC then holds; sign-off takes it again on
+       the routed parasitics. On run 14b an input port path (``m_desc_tready`` to
+       ``u_descriptors/count_descriptor``) read +28.2 ps in the flow and +13.5 ps in sign-off,
+       and ``make compare-timing``, which read the SDC before the SPEF, showed +22.2 ps for
+       sign-off and so a 6.0 ps gap in place of 14.7 ps.
+     - high
+     - The timing ECO's measure and repair steps load the database without the stage SDC and
+       read the project's SDC between two reads of the SPEF; the own check reads SPEF, SDC and
+       SPEF, as sign-off does (25e6ea5).
+     - ``make compare-timing`` on run 14b with the clean measure run again:
+       largest difference 3.5 ps of the worst 100 (runs/run14b_compare_timing_refpin.txt). With
+       both corners loaded, the flow takes the register nearest the mean at both corners, which
+       is 3.5 ps from sign-off's choice at SS on that path
+   * - 36
+     - A net that the late change leaves with one pin (a memory output whose loads were swept)
+       keeps the base's global routing guides, since the global route skips it, and the
+       detailed route of the changed nets stopped on its pin (DRT-0222, run 14a's base).
+     - medium
+     - The functional ECO takes the guides off every net of one pin before the route (430bc27).
+     - The held route on run 14a's base passed the guide stage and reached its eighth pass with
+       35 violations, where the memory limit ended it beside the base's detailed route; not
+       yet run to the end

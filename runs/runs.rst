@@ -180,6 +180,21 @@ timing are estimates.
      - none at global routing
      - 0 (router's checker and deck)
 
+   * - 15 run 14's placement (same files to placement), the tree and all later stages again with
+       the leaf repair's move to a nearer leaf (8cf7904), the dummy loads' supplies tied
+       (0d1219a), two ECO buffer rounds (73f2f68) and the ECO timed on the routed wires'
+       reference register (25e6ea5) (runs/run15_closure.rst)
+     - feec426 (flow 430bc27)
+     - the own check at the tree 13 of 13; global routing; the first detailed route was ended by
+       an out-of-memory kill after 24 minutes (a stray command beside it) and started again
+     - 92,749
+     - see runs/run15_closure.rst
+     - +12.2 (global routing, flow)
+     - 0.0
+     - +10.8 (global routing, flow)
+     - none at global routing
+     - see runs/run15_closure.rst
+
 Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
