@@ -46,5 +46,17 @@ Stages
        expression, left waiting) had grown to 39 GB
      - none. The stray command was ended and the route started again alone
    * - detailed routing
-     - in progress when this record was written
+     - 2 hours 55 minutes, 42.0 GB
+     - 40,845 violations after the first pass, 7,182 after the second, 0 at the end (run 14:
+       40,374, 6,948, 0)
+   * - timing ECO, round 0 (measure, with the SDC read on the routed wires)
+     - about 5 minutes
+     - setup -7.6 ps (TNS -24.7 ps), hold -18.1 ps, 8 slew misses (run 14, with the frozen
+       reference register: setup -37.6 ps, hold -15.3 ps)
+   * - round 1, threshold swaps
+     - about 8 minutes
+     - 13 R->L, 12 L->R; setup +5.2 ps, hold -7.7 ps, 8 slew misses
+   * - round 2, buffers
+     - in progress when this record was written: 87 cells new or resized, 169 nets opened, the
+       held route of 247 nets running
      -
