@@ -185,17 +185,18 @@ timing are estimates.
        (0d1219a), two ECO buffer rounds (73f2f68) and the ECO timed on the routed wires'
        reference register (25e6ea5) (runs/run15_closure.rst)
      - feec426 (flow 430bc27)
-     - the own check at the tree 13 of 13; global routing; the first detailed route was ended by
-       an out-of-memory kill after 24 minutes (a stray command beside it) and started again
+     - GDS and full ``signoff run`` (SIGNOFF FAIL: clocks slew 3 pins at 60.8 ps at TT,
+       electrical 5 pins, record); own check at the tree 13 of 13; the first detailed route was
+       ended by an out-of-memory kill after 24 minutes (a stray command beside it) and started again
      - 92,749
-     - see runs/run15_closure.rst
-     - +12.2 (global routing, flow)
+     - 14,079 (sign-off's cell area)
+     - +5.3 (sign-off, SS)
      - 0.0
-     - +10.8 (global routing, flow)
+     - +10.1 (sign-off, FF)
      - none at global routing
-     - see runs/run15_closure.rst
+     - 0 (router's checker and deck)
 
-Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png. The routed layout is runs/layout_routed.png and the final routing
+Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 
