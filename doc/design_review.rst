@@ -402,7 +402,21 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
        example ``act_drop`` against the held ``net22291`` on M4), two of which the DRC deck also
        marks (M3.S.6, M4.S.2).
      - high
-     - The markers are listed in eco/route_markers.txt (``make eco-marker-list``), and
-       ``make eco-finish`` routes every net within 0.5 um of each again, with the rest held,
-       before fill and GDS.
-     - The late change's run 17c (runs/run17_late_change.rst)
+     - The markers are listed in eco/route_markers_1.txt (``make eco-marker-list``), and
+       ``make eco-finish`` routes every net within 0.5 um of each again, with the rest held. That
+       pass left 11 markers at 5 new places (run 17c), and a second list did not converge (run
+       17d). ``make eco-finish`` now ends with ``make eco-settle`` (flow/scripts/route_settle.tcl):
+       the router reads the result with every signal net a routed net, the clock nets held, and
+       repairs at its own markers, so it sees the rules that sign-off's check sees.
+     - The late change's runs 17c and 18 (runs/run17_late_change.rst,
+       runs/run18_route_settle.rst)
+   * - 46
+     - A detailed route on the routed block with the signal nets' wires loaded as their initial
+       routing stopped in its first iteration at a pin without an access point (DRT-1231,
+       ``u_egress/g_entry[2].beat[37]`` SE, on the scan enable branch ``net28269``), a net that no
+       pass of the change had touched but that the router ripped up at a marker.
+     - medium
+     - ``make eco-settle`` reads the pin from the router's log, takes that net's wire off and
+       tries again, so that the net is routed from its guides (at most 6 tries). One try was
+       needed on run 17c's layout.
+     - The late change's run 18 (runs/run18_route_settle.rst)

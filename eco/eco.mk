@@ -127,8 +127,9 @@ endif
 # The held route reads held wires as fixed shapes, and the router checks neither the end-of-line
 # nor the corner rules of a fixed shape against a new wire. Sign-off's routing check found 9 such
 # markers on run 17b (eco/route_markers_1.txt). For each list in turn, every net within 0.5 um of
-# a marker is routed again with the rest held, the first from the rounds' result (5_4_eco), before
-# fill and GDS. Such a pass reroutes whole nets, and run 17c's list left 11 markers at 5 new places.
+# a marker is routed again with the rest held, the first from the rounds' result (5_4_eco). Such a pass reroutes whole nets, and run 17c's list left 11 markers at 5 new places,
+# so the lists' result is settled with every signal net in the router's hands (eco-settle) before
+# fill and GDS.
 ECO_MARKER_LISTS = $(sort $(wildcard eco/route_markers_*.txt))
 ECO_MARKER_REPORT = $(ECO_REPORTS)/5_5_route_markers.rpt
 # Stage that the first list starts from; 5_route resumes after lists already applied
@@ -151,10 +152,36 @@ eco-finish:
 		done; }; \
 		input=5_route; \
 	done
+	$(MAKE) --no-print-directory eco-settle
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
 		FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TMPDIR=/tmp do-finish do-gds
 	cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory eco-verify ECO_CHECK_DB=$(ECO_RESULTS)/6_final.odb
+
+# Settle the held route's markers with every signal net a routed net (flow/scripts/route_settle.tcl):
+# the router reads the whole block with its full rule set and repairs only at its markers. When it
+# stops at a pin it cannot reach from the existing wiring (DRT-1231), that pin's net is routed again
+# from its guides in the next try; ECO_SETTLE_TRIES caps the tries.
+ECO_SETTLE_INPUT ?= 5_route
+ECO_SETTLE_OUTPUT ?= 5_route
+ECO_SETTLE_ITERS ?= 30
+ECO_SETTLE_TRIES ?= 6
+ECO_SETTLE_RELEASE = $(ECO_REPORTS)/5_5_settle_release.txt
+ECO_SETTLE_LOG = $(WORK_HOME)/logs/asap7/ispica_mbs/$(ECO_VARIANT)/5_5_settle.log
+
+.PHONY: eco-settle
+eco-settle:
+	echo "# Pins that the router could not reach from the existing wiring, by make eco-settle" > $(ECO_SETTLE_RELEASE)
+	for try in $$(seq $(ECO_SETTLE_TRIES)); do \
+		ISPICA_SETTLE_INPUT=$(ECO_SETTLE_INPUT) ISPICA_SETTLE_OUTPUT=$(ECO_SETTLE_OUTPUT) ISPICA_SETTLE_ITERS=$(ECO_SETTLE_ITERS) \
+		ISPICA_SETTLE_RELEASE=$(abspath $(ECO_SETTLE_RELEASE)) \
+			$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_settle.tcl RUN_LOG_NAME_STEM=5_5_settle && exit 0; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_SETTLE_LOG) | head -1); \
+		[ -n "$$pin" ] || { echo "eco-settle: try $$try failed (5_5_settle.log)"; exit 1; }; \
+		grep -qxF "$$pin" $(ECO_SETTLE_RELEASE) && { echo "eco-settle: $$pin again"; exit 1; }; \
+		echo "$$pin" >> $(ECO_SETTLE_RELEASE); \
+		echo "eco-settle: try $$try stopped at $$pin without an access point; its net is routed again in the next try"; \
+	done; exit 1
 
 # Take the marker list from the revision's last sign-off routing check
 ECO_SIGNOFF_ROUTING ?= build/signoff/ispica_mbs-$(ECO_VARIANT)/routing/violations.txt

@@ -2,7 +2,8 @@
 
 VIEWS_STAGE ?= 6_final
 VIEWS_DIR = build/views/$(VARIANT)
-VIEWS_SIGNOFF_DIR ?= build/signoff/ispica_mbs
+# Sign-off's folder of the revision: the base's configuration is named ispica_mbs, the late change's ispica_mbs-VARIANT
+VIEWS_SIGNOFF_DIR ?= build/signoff/ispica_mbs$(if $(filter base,$(VARIANT)),,-$(VARIANT))
 VIEWS_ODB = build/flow_work/results/asap7/ispica_mbs/$(VARIANT)/$(VIEWS_STAGE).odb
 VIEWS_ENV = ISPICA_VIEWS_DIR=$(abspath $(VIEWS_DIR)) ISPICA_VIEWS_STAGE=$(VIEWS_STAGE)
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views

@@ -397,12 +397,17 @@ proc eco_hold_wire {net} {
 # still finds them.
 # Access points stored by the base's route are cleared first: the router crashed writing its own
 # over them (signal 11 in dbITerm::setAccessPoint).
-proc eco_route_once {route_args} {
+#
+# With hold_only, a dict keyed by net name, only those nets are held; every other routed net stays a
+# regular net with its wire, which the router loads as its initial routing and may rip up at a marker
+# (route_settle.tcl).
+proc eco_route_once {route_args {hold_only {}}} {
     set block [ord::get_db_block]
     set held {}
     set open 0
     set released 0
     set shapes 0
+    set kept 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -410,6 +415,10 @@ proc eco_route_once {route_args} {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             incr open
+            continue
+        }
+        if {[dict size $hold_only] > 0 && ![dict exists $hold_only [$net getName]]} {
+            incr kept
             continue
         }
         set count [eco_hold_wire $net]
@@ -436,7 +445,7 @@ proc eco_route_once {route_args} {
         }
     }
     puts "ECO route: [llength $held] nets held as special wiring ($shapes shapes), $open nets to route, $released of them\
-        released since their metal meets a changed cell"
+        released since their metal meets a changed cell, $kept routed nets left to the router"
     detailed_route {*}$route_args
     set violations [drt::detailed_route_num_drvs]
 
