@@ -164,7 +164,8 @@ nets and 135 more in the windows were routed again.
 Each pass routed more nets again than the markers named, and each left markers of its own. The
 second list is therefore not committed, and the flow rebuilds run 17c's layout. Run 17c is the
 revision's best sign-off result: SIGNOFF FAIL, 28 passed, routing failed with 11 markers. The miss
-has had three attempts (17b, 17c, 17d) and stays in signoff/pending.
+had three attempts (17b, 17c, 17d) and was listed in signoff/pending until a fourth, run 18,
+settled the route with the router's full rule set and passed (runs/run18_route_settle.rst).
 
 What was not run: ``drt::check_drc`` over every rerouted net after each pass, a route of the
 changed nets without holding the rest, and the revision's views and ``--release`` run.

@@ -235,8 +235,21 @@ timing are estimates.
      - +10.1 (sign-off, FF)
      - none (held route of the changed nets)
      - 17c: 11 router-rule markers at 5 places, 0 deck markers
+   * - 18 late change: run 17c's marker list, then the held route's result settled by the router
+       with every signal net routed and the clock nets held (``make eco-finish``, 18cf162;
+       runs/run18_route_settle.rst)
+     - feec426 with eco/late_change.patch
+     - GDS and full ``signoff run --record`` of the revision: 28 passed, routing among them; only
+       the two stale pending rows failed, and were removed (dda4a60)
+     - 92,695
+     - 14,094 (sign-off's cell area)
+     - +4.2 (sign-off, SS)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - none (held route, then the settle)
+     - 0 router-rule markers, 0 deck markers
 
-Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png. The routed layout is runs/layout_routed.png and the final routing
+Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png, the late change's run 18 runs/layout_run18_late_change.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 
