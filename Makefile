@@ -28,7 +28,7 @@ CHECK_CONFIG ?= $(DESIGN_CONFIG)
 EARLY_DB ?= $(RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place cts grt route final early check check-negative check-targets check-targets-negative \
-	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco layout signoff signoff-only timing picture compare-timing flow-endpoints routed-paths clean
+	scan-shift scan-shift-negative reset-unknown reset-unknown-negative eco layout signoff signoff-only timing picture compare-timing flow-endpoints routed-paths ndr-spacing clean
 
 # Flow stages, each restarting from the previous stage's database
 synth floorplan place cts grt route:
@@ -188,6 +188,14 @@ check-negative:
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/ispica_mbs/$(VARIANT) $(WORK_HOME)/logs/asap7/ispica_mbs/$(VARIANT) \
 		$(WORK_HOME)/reports/asap7/ispica_mbs/$(VARIANT) $(WORK_HOME)/objects/asap7/ispica_mbs/$(VARIANT)
+
+# Wires nearer to a clock root net than its non-default rule's spacing, from a routed DEF (a
+# measurement: sign-off's routing check holds such nets to the LEF's spacing)
+NDR_DEF ?= $(RESULTS)/6_final.def
+NDR_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+ndr-spacing:
+	python3 scripts/ndr_spacing.py $(NDR_TECH_LEF) $(NDR_DEF) $(REPORTS)/ndr_spacing.txt
 
 # Slack and constraint coverage of a stage's database
 TIMING_STAGE ?= 3_place
