@@ -96,3 +96,19 @@ figures in runs/signoff.csv committed (dda4a60).
 
 The revision's picture is runs/layout_run18_late_change.png, drawn by ``make picture
 VARIANT=eco`` from run 18's 6_final.
+
+Release run, views and own checks on run 18
+-------------------------------------------
+
+- ``signoff run signoff/ispica_mbs_eco.toml -D variant=eco --release`` (own ``--out``): SIGNOFF
+  PASS, 30 checks passed, the record among them (runs/run18_release_eco.txt).
+- ``make views VARIANT=eco`` took sign-off's parasitics from the ``--record`` run on the same
+  database; ``make check-views VARIANT=eco`` passed 19 of 19.
+- ``make scan-shift VARIANT=eco`` on 6_final: the shift passes through every chain, the 17 new
+  flops included. ``make eco-reset-unknown`` on 6_final.v passes.
+- ``make check-targets VARIANT=eco``: 11 of 13 pass; chain balance (758 to 768 flops on ``clk``)
+  and the m_axis spread (50.6 ps at SS, 47 allowed) fail, as on run 17b.
+- ``make ndr-spacing VARIANT=eco``: 222 pairs of wire rectangles at 167 pairs of nets lie nearer to
+  a clock root net than its non-default rule's spacing (18 to 31 nm against 36 and 48 nm), against
+  32 at 22 pairs on run 16's base. They keep the LEF's spacing, which sign-off's routing check
+  judges, but the held routes never applied the clock rule beside a held clock net.
