@@ -112,3 +112,17 @@ Release run, views and own checks on run 18
   a clock root net than its non-default rule's spacing (18 to 31 nm against 36 and 48 nm), against
   32 at 22 pairs on run 16's base. They keep the LEF's spacing, which sign-off's routing check
   judges, but the held routes never applied the clock rule beside a held clock net.
+
+An attempt at the clock rule's spacing (stopped, not in the flow)
+------------------------------------------------------------------
+
+A settle from run 18's route with the 106 signal nets that lie nearer to a ruled clock wire than
+the rule's spacing routed again, and each ruled clock wire held wider by the rule's spacing less
+the layer's (36 less 18 nm on M2 and M3, 48 less 24 nm on M4 and M5), so that the router would
+keep the rule. Its first iteration ended with 7,971 violations (3,630 at 30%), against 21 in run
+18's settle; the second iteration stood at 7,668 at 40% when the run was stopped, 17 minutes in.
+The violations were not read one by one, since the router writes its report only at the end. The
+held shapes were grown round each segment of a ruled wire but not round its vias, so a grown wire
+next to its own via may itself break the layer's end-of-line and step rules, which the router
+cannot repair on fixed metal; that is the likeliest cause, and it was not confirmed. Run 18's
+database was kept (the attempt wrote none) and the change was taken out of the scripts.
