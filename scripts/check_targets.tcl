@@ -1,6 +1,7 @@
 # Layout target check
 
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
 
 # Return "none", or a count and the first few items of a list
 proc listing {items} {
@@ -100,54 +101,6 @@ proc scan_sinks {net} {
             } elseif {[set output [single_stage_output $inst]] ne "NULL"} {
                 lappend pending [$output getNet]
             }
-        }
-    }
-    return $found
-}
-
-# Return the edge, rise or fall, on which a register's clock pin launches data
-proc active_edge {pin} {
-    set active ""
-    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-    while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge role] eq "Reg Clk to Q"} {
-            set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-        }
-    }
-    $edges finish
-    return $active
-}
-
-# Return {corner ps} for a clock's propagated arrival at a register's clock pin on its active edge.
-# The arrival is the mean of the early and the late one, which takes the derates back out.
-proc clock_arrivals {pin clock} {
-    set edge [active_edge $pin]
-    if {$edge eq ""} {
-        return {}
-    }
-    set vertex [lindex [$pin vertices] 0]
-    set bounds [dict create]
-    foreach side {min max} {
-        set paths [$vertex path_iterator $edge $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner name source_edge] || $name ne $clock} {
-                continue
-            }
-            set offset [[sta::find_clock $clock] time [expr {$source_edge eq "^" ? "rise" : "fall"}]]
-            set time [expr {1e12 * ([$path arrival] - $offset)}]
-            if {[dict exists $bounds $corner $side]} {
-                set time [tcl::mathfunc::$side $time [dict get $bounds $corner $side]]
-            }
-            dict set bounds $corner $side $time
-        }
-        $paths finish
-    }
-    set found [dict create]
-    dict for {corner sides} $bounds {
-        if {[dict exists $sides min] && [dict exists $sides max]} {
-            dict set found $corner [expr {([dict get $sides min] + [dict get $sides max]) / 2}]
         }
     }
     return $found
@@ -397,62 +350,16 @@ if {$setup_failed || "slow" ni $corners} {
     exit 1
 }
 
-# Register clock pins, memories and clock gates aside
-set clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
-        dict set clock_pins [get_full_name [$pin instance]] $pin
-    }
-}
+set clock_pins [register_clock_pins]
 
 # Port registers and their clock arrival, by group
 set insertion_limit 450.0
 set spread_share 0.05
-foreach {group clock patterns} {s_axis clk s_axis_* m_axis clk {m_axis_* m_desc_*} reg reg_clk reg_*} {
+foreach {group clock patterns} $port_groups {
     puts "Measuring the $clock arrival at the $group port registers"
-    set inputs {}
-    foreach port [get_ports -filter "direction == input" $patterns] {
-        if {[get_full_name $port] ne $clock} {
-            lappend inputs $port
-        }
-    }
-    set outputs [get_ports -filter "direction == output" $patterns]
-    set registers [dict create]
-    set memories 0
-    set from_inputs 0
-    set to_outputs 0
-    if {[llength $inputs]} {
-        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            set name [get_full_name [$pin instance]]
-            if {[dict exists $clock_pins $name] && [dict get $clock_pins $name] ne $pin} {
-                if {![dict exists $registers $name]} {
-                    incr from_inputs
-                }
-                dict set registers $name [dict get $clock_pins $name]
-            } elseif {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-                incr memories
-            }
-        }
-    }
-    if {[llength $outputs]} {
-        foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            set name [get_full_name [$pin instance]]
-            if {[dict exists $clock_pins $name] && [dict get $clock_pins $name] eq $pin} {
-                incr to_outputs
-                dict set registers $name $pin
-            } elseif {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-                incr memories
-            }
-        }
-    }
-    set scope "[dict size $registers] flops on $clock ($from_inputs after [llength $inputs] inputs, $to_outputs before [llength $outputs] outputs, $memories memory pins aside)"
+    set found [port_registers $patterns $clock $clock_pins]
+    set registers [dict get $found registers]
+    set scope "[dict size $registers] flops on $clock ([dict get $found from_inputs] after [dict get $found inputs] inputs, [dict get $found to_outputs] before [dict get $found outputs] outputs, [dict get $found memories] memory pins aside)"
     if {![dict size $registers]} {
         verdict port_insertion 0 "$group: no port register found, $scope"
         verdict port_skew 0 "$group: no port register found, $scope"
@@ -460,18 +367,7 @@ foreach {group clock patterns} {s_axis clk s_axis_* m_axis clk {m_axis_* m_desc_
     }
 
     # Collect the arrivals at every corner
-    set arrivals [dict create]
-    set unclocked {}
-    dict for {name pin} $registers {
-        set times [clock_arrivals $pin $clock]
-        foreach corner $corners {
-            if {[dict exists $times $corner]} {
-                dict lappend arrivals $corner [list [dict get $times $corner] $name]
-            } elseif {$name ni $unclocked} {
-                lappend unclocked $name
-            }
-        }
-    }
+    lassign [group_arrivals $registers $clock $corners] arrivals unclocked
     set spread_limit [expr {floor($spread_share * round(1e12 * [[sta::find_clock $clock] period]))}]
     set unclocked_note "flops without a propagated $clock arrival: [listing $unclocked]"
 

@@ -93,7 +93,8 @@ read_lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set cells {}
 foreach inst [\$block getInsts] {
     set master [\$inst getMaster]
-    if {![\$master isBlock] && ![\$master isFiller] && [\$master getType] ne \"CORE_WELLTAP\"} {
+    # The tree's dummy loads are dont_touch, and their master cannot change
+    if {![\$master isBlock] && ![\$master isFiller] && [\$master getType] ne \"CORE_WELLTAP\" && ![\$inst isDoNotTouch]} {
         lappend cells \$inst
     }
 }
