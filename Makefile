@@ -62,11 +62,17 @@ ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl
 # arrivals, so it comes before the timing rounds: run 16a split after them and its clean measure
 # read hold -3.9 ps at a stack memory's write data, where round 2 had left +7.8 ps. The late change
 # keeps the base's clock tree, so its variant passes CLOCK_ECO=no.
+# After the rounds, a port register group over the plan's spread target less 5 ps has its early
+# registers' own clock branch slowed by threshold flavour (flow/scripts/clock_port_spread.tcl): no
+# cell or wire moves, and only the early registers' paths change, which the step checks against the
+# timing targets before it keeps the swaps. On run 16 the routed wires had opened the m_axis group
+# to 50.6 ps, where the tree step had left 18.7 ps.
 CLOCK_ECO ?= yes
 CLOCK_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_slew_eco.tcl
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_timing.tcl flow/scripts/eco_threshold.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/worst_endpoints.tcl flow/scripts/route_cleanup.tcl \
-		flow/scripts/clock_slew_eco.tcl flow/scripts/clock_split_procs.tcl flow/scripts/slew_repeaters.tcl
+		flow/scripts/clock_slew_eco.tcl flow/scripts/clock_split_procs.tcl flow/scripts/slew_repeaters.tcl \
+		flow/scripts/clock_port_spread.tcl scripts/port_clock.tcl
 	rm -f $(RESULTS)/5_4_eco_* $(RESULTS)/5_5_clock*
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco_start.odb
 ifeq ($(CLOCK_ECO),yes)
@@ -128,6 +134,11 @@ endif
 	cp $(RESULTS)/5_4_eco_$$best.spef $(RESULTS)/5_4_eco.spef; \
 	cp $(REPORTS)/5_4_eco_round_$${best}_endpoints.rpt $(REPORTS)/5_4_eco_endpoints.rpt; \
 	cp $(RESULTS)/5_4_eco_$$best.odb $(RESULTS)/5_4_eco.odb
+ifeq ($(CLOCK_ECO),yes)
+	ISPICA_SPREAD_INPUT=5_4_eco ISPICA_SPREAD_OUTPUT=5_4_spread $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_port_spread.tcl \
+		RUN_LOG_NAME_STEM=5_4_spread
+	cp $(RESULTS)/5_4_spread.odb $(RESULTS)/5_4_eco.odb
+endif
 	ISPICA_CLEAN_INPUT=5_4_eco ISPICA_CLEAN_OUTPUT=5_route ISPICA_CLEAN_REPORT=$(CLEAN_REPORT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_cleanup
 	ISPICA_ECO_STEP=measure ISPICA_ECO_ROUND=clean $(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_clean_measure
