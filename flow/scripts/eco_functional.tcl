@@ -606,28 +606,42 @@ foreach name $moved_names {
 close $counts
 puts "ECO: $added cells added, $removed_count removed, $resized resized, $moved moved; added and moved [expr {$added + $moved}] of at most 500"
 
-# Chain report with the new flops in place
-set out [open $::env(ISPICA_ECO_CHAINS_OUT) w]
-puts $out "# chain position instance clock"
-puts $out "# Each SDFH stage inverts (QN only), so scan_out shows a bit inverted once per stage it passed."
+# Chains in the revision's order: each new flop before its neighbour, removed registers out
 set before_flop [dict create]
 foreach entry $inserted_flops {
     lassign $entry flop neighbour
     dict lappend before_flop $neighbour $flop
 }
+set revised [dict create]
 dict for {chain names} $chains {
-    set position 0
-    set clock [lindex [dict get $chain_of [lindex $names 0]] 1]
+    set flops {}
     foreach name $names {
         if {[dict exists $before_flop $name]} {
-            foreach flop [dict get $before_flop $name] {
-                puts $out "$chain $position $flop $clock"
-                incr position
-            }
+            lappend flops {*}[dict get $before_flop $name]
         }
-        if {$name in $removed_flops} {
-            continue
+        if {$name ni $removed_flops} {
+            lappend flops $name
         }
+    }
+    dict set revised $chain $flops
+}
+
+# Balance the clk chains again (chain_balance.tcl)
+source $::env(ISPICA_FLOW_DIR)/scripts/chain_balance.tcl
+set counts [open $report_dir/eco_cells.txt a]
+foreach entry $chain_moves {
+    puts $counts "chain_move [join $entry { }]"
+}
+close $counts
+
+# Chain report in the revised order
+set out [open $::env(ISPICA_ECO_CHAINS_OUT) w]
+puts $out "# chain position instance clock"
+puts $out "# Each SDFH stage inverts (QN only), so scan_out shows a bit inverted once per stage it passed."
+dict for {chain flops} $revised {
+    set clock [lindex [dict get $chain_of [lindex [dict get $chains $chain] 0]] 1]
+    set position 0
+    foreach name $flops {
         puts $out "$chain $position $name $clock"
         incr position
     }
