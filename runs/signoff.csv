@@ -16,19 +16,19 @@ ispica_mbs,timed_endpoints,50394
 ispica_mbs,wire_length_um,1.22782e+06
 ispica_mbs-eco,bench_bytes_per_cycle,13.801
 ispica_mbs-eco,bench_cycles,14579
-ispica_mbs-eco,cell_area_um2,14094
+ispica_mbs-eco,cell_area_um2,14099.2
 ispica_mbs-eco,core_area_um2,76126.1
 ispica_mbs-eco,die_area_um2,77356.4
-ispica_mbs-eco,eco_cells_added_moved,178
+ispica_mbs-eco,eco_cells_added_moved,229
 ispica_mbs-eco,eco_cells_removed,104
-ispica_mbs-eco,eco_cells_resized,3
+ispica_mbs-eco,eco_cells_resized,27
 ispica_mbs-eco,excepted_endpoints,1140
 ispica_mbs-eco,exceptions,9
-ispica_mbs-eco,hold_slack_ns,0.010064
+ispica_mbs-eco,hold_slack_ns,0.010098
 ispica_mbs-eco,max_delays_ns,14.943
 ispica_mbs-eco,period_ns,0.943
-ispica_mbs-eco,power_mw,122.863
-ispica_mbs-eco,setup_slack_ns,0.004222
+ispica_mbs-eco,power_mw,122.865
+ispica_mbs-eco,setup_slack_ns,0.004763
 ispica_mbs-eco,synth_cells,92695
 ispica_mbs-eco,timed_endpoints,50428
-ispica_mbs-eco,wire_length_um,1.2313e+06
+ispica_mbs-eco,wire_length_um,1.23135e+06
