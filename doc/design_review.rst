@@ -420,3 +420,29 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
        tries again, so that the net is routed from its guides (at most 6 tries). One try was
        needed on run 17c's layout.
      - The late change's run 18 (runs/run18_route_settle.rst)
+   * - 47
+     - The tree step balances the port registers on estimated wires, and the routed wires opened
+       the ``m_axis`` group from 18.7 ps at the tree to 50.6 ps at the slow corner (runs 15 and
+       16), over the plan's 47 ps between the registers of one group. The four descriptor
+       registers on the tap ``clock_tap_m_axis_west`` came 25 ps before the next register of the
+       group. Two attempts at the tree (runs 14 and 15) left it open.
+     - medium
+     - After the timing ECO's rounds, ``flow/scripts/clock_port_spread.tcl`` finds the early
+       registers' own clock branch and swaps its buffers one threshold flavour slower, one at a
+       time, keeping a swap only while every pin of those registers keeps its setup and hold
+       slack or the ECO's targets. Swapping the whole branch at once broke shift-mode hold at two
+       scan inputs (-14.4 ps) and was taken back; one swap (``clock_pad_22``, BUFx4 LVT to RVT)
+       gives 41.0 ps.
+     - Run 19 (runs/run19_spread_and_chains.rst): ``make check-targets`` and sign-off's clocks
+       check on both revisions
+   * - 48
+     - The late change joins each new flop to the chain of a flop near its place. The new flops lie
+       where only chains 0 to 6 run, so those chains held 758 to 768 flops against 762 for the
+       rest (run 18), and the plan keeps the chains within one flop.
+     - low
+     - ``flow/scripts/chain_balance.tcl``, run by the functional ECO after the change, passes the
+       surplus of each chain to its neighbour (the base stitches the chains in order across the
+       block) by moving flops between chains at their nearest direct links: three scan links a
+       move, no cell moved. On run 18's layout 41 moves of at most 0.9 um each gave 762 to 763.
+     - Run 19 (runs/run19_spread_and_chains.rst): ``make check-targets`` (chain balance and
+       trace) and ``make scan-shift`` on the late change

@@ -194,6 +194,9 @@ and 1.5 mW for each of the six other memories.
    * - worse of ``VDD`` and ``VSS``
      - 2.43% (``VSS``; ``VDD`` 2.14%), 17.0 mV at a context memory
      - run 18 (sign-off ``ir``), eco revision, signed off
+   * - worse of ``VDD`` and ``VSS``
+     - 2.43% (``VSS``; ``VDD`` 2.14%), 17 mV at a context memory, in each revision
+     - run 19 (sign-off ``ir``), base and eco revisions, signed off
 
 Clocks
 ------
@@ -244,6 +247,20 @@ the port registers, from the clock pin through the block's own tree, at each cor
      - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``); every port register within 38.2 ps
        of the mean at SS, 23.8 at TT and 16.2 at FF
      - run 18 (sign-off ``clocks``), eco revision, signed off
+   * - ``clk``
+     - 943 ps
+     - 359.0 / 272.7 / 225.5 (sign-off); m_axis group 384.3 at SS, 230.0 at FF
+       (``make check-targets``), its registers 356.4 to 397.4 ps at SS
+     - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``), 240.8 at FF (``make check-targets``);
+       every port register within 38.4 ps of the mean at SS, 24.0 at TT and 16.4 at FF
+     - run 19 (sign-off ``clocks``), base revision, signed off
+   * - ``clk``
+     - 943 ps
+     - 359.2 / 272.9 / 225.7 (sign-off); m_axis group 356.5 to 397.4 ps at SS
+       (``make check-targets``)
+     - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``); every port register within 38.2 ps
+       of the mean at SS, 23.8 at TT and 16.3 at FF
+     - run 19 (sign-off ``clocks``), eco revision, signed off
    * - ``reg_clk``
      - 4.0 ns, 10 ns in shift
      - 75.8 / 53.8 / 42.2
@@ -255,8 +272,12 @@ In run 6 the port registers of one group lay up to 137 ps apart against the 47 p
 allowed). Run 14b puts one m_axis port register 87.5 ps after the mean at SS; the fix at the tree
 (README) moves it back into its group. Run 16 is the signed-off base revision: every ``clk`` port
 register lies within 38.4 ps of the mean at SS, 24.0 at TT and 16.4 at FF (47.15 allowed); these
-are the figures to balance to. The eco revision's clock tree is the base's (sign-off's ``frozen``
-check), and its arrivals differ from the base's by less than 1 ps. ``make check-targets TARGETS_DB=...`` on the routed database
+were the figures to balance to. Run 19 is the signed-off base revision now: its port spread step
+slowed one pad buffer of the tap that clocks four descriptor output control registers, so that the
+``m_axis`` group lies within 41.0 ps at SS (the plan's 47 ps between the registers of one group);
+sign-off's figures from the mean are those of run 16 (38.4, 24.0 and 16.4 ps), and these are the
+figures to balance to. The eco revision's clock tree is the base's (sign-off's ``frozen`` check),
+and its arrivals differ from the base's by less than 1 ps. ``make check-targets TARGETS_DB=...`` on the routed database
 measures insertion and spread at the port registers for each group.
 
 Port budgets
@@ -334,8 +355,9 @@ Scan chains
 
 The block has 16 chains, stitched by location after placement and again by clock leaf after the
 tree. Chains 0 to 14 are on ``clk`` and hold 762 flops each, and chain 15 is on ``reg_clk`` with 82
-flops (base revision, run 14's chain report). In the eco revision chains 0 to 6 hold 765, 768,
-768, 758, 760, 762 and 763 flops and the others as in base (run 18, ``make check-targets``). They shift at 100 MHz with ``scan_en`` at
+flops (base revision, run 14's chain report). In the eco revision chains 0 to 9 hold 763 flops and
+chains 10 to 14 hold 762, since the late change balances the chains again after its new flops
+(run 19, ``make check-targets``). They shift at 100 MHz with ``scan_en`` at
 1. Every scan flop has only an inverting output, so each bit arrives at ``scan_out`` inverted once
 for every stage it passed. The flow writes each chain's order to ``scan_chains.txt`` in the
 revision's reports.
@@ -350,7 +372,7 @@ revision's reports.
    * - 0 to 14
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 762
+     - 762 (eco: 763 in chains 0 to 9)
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``reg_clk``
@@ -382,8 +404,8 @@ The eco revision adds or moves at most 500 cells of the base layout. Its macros,
 and clock tree are those of base, so its LEF matches base's. Its netlist, Liberty, SPEF and GDS are
 its own, so take every view from one revision's folder.
 
-Both revisions are signed off: base on run 16 (``signoff run --release``: SIGNOFF PASS, 29
-checks), eco on run 18 (SIGNOFF PASS, 30 checks, the ``frozen`` check among them), and the views of
-each pass ``make check-views``. The eco revision's 17 new flops join the chains of nearby flops, so
-its ``clk`` chains hold 758 to 768 flops where base's hold 762 each; take the chain lengths from the
-revision's own chain report.
+Both revisions are signed off on run 19: base (``signoff run --release``: SIGNOFF PASS, 29
+checks) and eco (``--release``: SIGNOFF PASS, 30 checks, the ``frozen`` check among them), and the
+views of each pass ``make check-views``. The eco revision's 17 new flops join the chains of nearby
+flops, and the chains are then balanced again, so its ``clk`` chains hold 762 to 763 flops where
+base's hold 762 each; take the chain lengths from the revision's own chain report.

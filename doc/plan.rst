@@ -572,6 +572,13 @@ Clocks, resets and test
    * - threshold voltage
      - RVT and LVT; SLVT only on paths that need it, at most 25% of cells
 
+The pad buffers trim the taps on the wires estimated at the tree. The routed wires can open a
+port group again: on run 16 the four descriptor registers of ``clock_tap_m_axis_west`` came 25 ps
+before the rest of the ``m_axis`` group (50.6 ps against 47). After the timing ECO's rounds, a
+group over its target less 5 ps has its early registers' own branch slowed by threshold flavour,
+one buffer at a time, while every pin of those registers keeps its slack
+(``flow/scripts/clock_port_spread.tcl``; no cell or wire moves). On run 19 one swap gave 41.0 ps.
+
 Because no flop has an asynchronous reset, every flop maps to the kit's scan flop, which has none.
 The reset inputs are asynchronous to their clocks and reach only the first stage of their
 synchronizer, so their constraint is a bound on delay, not a false path.
@@ -802,6 +809,11 @@ has a 16 x 16 um screen that keeps global placement out and is then opened to 50
 cell that holds their inputs low). The spare flops are sinks of the clock tree and sit in the scan
 chains, so the change can take a clock leaf and a chain position without a new tree or chain.
 The floorplan check reports each place's density, its spare cells and their chain positions.
+A new flop joins the chain of a flop near it, so the chains near the places grow. After the change
+the functional ECO balances the ``clk`` chains again: the base stitches them in order across the
+block, so each chain passes its surplus to its neighbour by moving flops at their nearest direct
+links (``flow/scripts/chain_balance.tcl``; three scan links a move, no cell moved), until all are
+within one flop.
 
 Power grid
 ----------

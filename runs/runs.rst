@@ -248,8 +248,20 @@ timing are estimates.
      - +10.1 (sign-off, FF)
      - none (held route, then the settle)
      - 0 router-rule markers, 0 deck markers
+   * - 19 base: the port spread step on run 16's ECO rounds (9cae158); late change on it with the
+       chain balance (a0032ea), ``make eco-layout NUM_CORES=14`` (runs/run19_spread_and_chains.rst)
+     - feec426; the late change with eco/late_change.patch
+     - GDS and full ``signoff run`` of both: base ``--release`` SIGNOFF PASS (29), late change
+       ``--record`` SIGNOFF PASS (29) and ``--release`` SIGNOFF PASS (30); every own check passes
+     - 92,749 base, 92,695 late change
+     - 14,084 base, 14,099 late change (sign-off's cell area)
+     - +5.5 base, +4.8 late change (sign-off, SS)
+     - 0.0
+     - +10.1 both (sign-off, FF)
+     - none (base: run 15's route; late change: held route, then the settle)
+     - 0 router-rule markers, 0 deck markers, both
 
-Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png, the late change's run 18 runs/layout_run18_late_change.png. The routed layout is runs/layout_routed.png and the final routing
+Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png, the late change's run 18 runs/layout_run18_late_change.png and run 19 runs/layout_run19_late_change.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 
