@@ -10,7 +10,8 @@ VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views
 
 .PHONY: views check-views check-views-negative
 
-# Parasitics come from sign-off's last run when it was made on this database, else from the flow's extraction
+# Parasitics come from sign-off's last run when it was made on this database (its report names the
+# database's file, and the report is newer than the file), else from the flow's extraction
 views: NUM_CORES := 4
 views:
 	test -f $(VIEWS_ODB)
@@ -20,7 +21,7 @@ views:
 	if [ "$(VIEWS_STAGE)" = 6_final ]; then cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/ispica_mbs.gds; \
 	else echo "No GDS: $(VIEWS_STAGE) is not the final stage"; fi
 	$(VIEWS_ENV) $(VIEWS_RUN)/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
-	if grep -qs '"$(VIEWS_ODB)"' $(VIEWS_SIGNOFF_DIR)/report.json \
+	if grep -qs '"$(VIEWS_ODB)"' $(VIEWS_SIGNOFF_DIR)/report.json && [ $(VIEWS_SIGNOFF_DIR)/report.json -nt $(VIEWS_ODB) ] \
 			&& [ -f $(VIEWS_SIGNOFF_DIR)/parasitics/SS.spef -a -f $(VIEWS_SIGNOFF_DIR)/parasitics/TT.spef \
 			-a -f $(VIEWS_SIGNOFF_DIR)/parasitics/FF.spef ]; then \
 		echo "Parasitics from $(VIEWS_SIGNOFF_DIR)/parasitics"; \
