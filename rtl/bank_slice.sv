@@ -332,7 +332,8 @@ module bank_slice #(
   assign free_alive = start_alive[LANES-1:4] & start_inside[LANES-1:4];
   assign prefix_alive = start_alive[3:0] & start_carried;
 
-  // Prefix state at the last lane for each carried prefix state
+  // Prefix state at the last lane for each carried prefix state, from the pass's bytes in every
+  // pass: a pending pass whose action lies in the last valid lane is the beat's last pass
   logic [3:0]              last_cr;
   logic [2:0]              last_lf;
   logic [1:0]              last_dash;
@@ -379,9 +380,7 @@ module bank_slice #(
               ? last_lf[1] & (last_inside[2] ? last_cr[2] : p == 1)
               : p == 2);
       two = last_lf[0] & (last_inside[1] ? last_cr[1] : p == 1);
-      if (pass_pending) begin
-        prefix_next[p] = 3'(p);
-      end else if (full) begin
+      if (full) begin
         prefix_next[p] = 3'd4;
       end else if (three) begin
         prefix_next[p] = 3'd3;

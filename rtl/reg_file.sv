@@ -136,12 +136,13 @@ module reg_file (
     endcase
   end
 
-  // Hold read data for the register clock, a write returns 0
+  // Hold read data for the register clock, a write returns 0. It loads at an access only, never in
+  // reset, since reg_port can still take an acknowledge raised before the reset.
   logic                read_clk;
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access),
+    .enable      (access & ~rst),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
