@@ -100,9 +100,9 @@ All ports except ``reg_*`` are synchronous to ``clk``. The ``reg_*`` ports are s
 Each AXI4-Stream port follows the usual rules: a beat moves in a cycle in which ``tvalid`` and
 ``tready`` are both 1, and a source that raises ``tvalid`` holds the beat until it moves. Beats of
 one packet carry one ``tid`` and follow each other without beats of another flow between them.
-Packets of different flows may follow each other in any order. The block never holds back
-``m_axis_tready`` or ``m_desc_tready`` from its inputs, so the two outputs can be stalled
-independently for any time.
+Packets of different flows may follow each other in any order. Either output can be stalled for
+any time. While the descriptor buffer is full, a pass with an event waits, and the beats behind it
+wait with it, so ``m_axis`` can stop while ``m_desc`` is stalled.
 
 Delimiters
 ----------
@@ -118,8 +118,10 @@ bytes, and its parts are separated by delimiter lines:
 The delimiter is recognized at its last byte (the second LF or the second ``-`` of the tail). Its
 end offset is the offset of its first CR. Transport padding (white space between *B* and the tail)
 is not recognized, so a line such as ``--b`` SP CR LF is content. The CR LF in front of ``--`` may
-be the CR LF that ends a header section, so a body with no preamble starts with its first
-delimiter. The tail is what separates ``--part1`` CR LF from ``--part10`` CR LF.
+be the CR LF that ends a header section, so a body with no preamble starts with its first delimiter.
+A delimiter may also begin with the CR LF that ends the delimiter before it. The empty part between
+them has its end and body offsets two bytes before its start offset. The tail is what separates
+``--part1`` CR LF from ``--part10`` CR LF.
 
 At depth *d* (the number of open multipart bodies) two boundaries are searched: the current one
 (*B*\ :sub:`d`) and its parent's (*B*\ :sub:`d-1`, when *d* is 2 or more). Delimiters of any deeper
@@ -146,23 +148,25 @@ names are matched without regard to case, at the start of a line, with no space 
        ``boundary=`` (any case) that follows ``;``, SP or HTAB gives the boundary: either the bytes
        between two double quotes, or a token that ends before ``;``, SP, HTAB, CR or LF.
    * - ``Content-Transfer-Encoding:``
-     - the first of ``base64`` (encoding 1) or ``quoted-printable`` (encoding 2) in the value, in
-       any case; otherwise encoding 0
+     - the first ``base64`` (encoding 1) or ``quoted-printable`` (encoding 2) in any
+       ``Content-Transfer-Encoding`` field of the section, in any case; otherwise encoding 0
 
-Only the first ``boundary=`` of a header section counts. The encoding and the multipart mark of a
-part are taken when its header section ends; a part whose header section never ends reports 0 for
-both, in its descriptor and in the tags. A boundary is invalid when it is empty,
-longer than ``MAX_BOUNDARY``, or quoted without a closing quote before the end of its line.
-``OVERSIZE`` counts one at the end of the header section of a multipart part below depth 4 whose
-boundary is empty or too long. A header line that is not
-ended before the header section ends is still read up to the end of the section.
+Only the first ``boundary=`` in a ``Content-Type`` field of a header section counts. The encoding
+and the multipart mark of a part are taken when its header section ends; a part whose header section
+never ends reports 0 for both, in its descriptor and in the tags. A boundary is invalid when it is
+empty, longer than ``MAX_BOUNDARY``, or quoted without a closing quote before the end of its line. A
+CR or LF before the closing quote leaves the quote unclosed. ``OVERSIZE`` counts one at the end of
+the header section of a multipart part below depth 4 whose boundary is empty or too long. A quote
+left open is not counted in ``OVERSIZE``, whatever its length. A multipart part with no
+``boundary=`` has a plain body and is not counted in ``OVERSIZE``. A header line that is not ended
+before the header section ends is still read up to the end of the section.
 
 At the end of a header section at depth *d* (the message itself at depth 0, a part at level *d*):
 
 - a multipart part with a valid boundary, at a depth below 4 and below ``MAX_DEPTH``, pushes its
   boundary: the depth becomes *d*\ +1, and the body that follows is the new multipart's preamble;
-- a multipart part at depth 4, or at ``MAX_DEPTH``, opens a fifth level whether its boundary is
-  valid or not, and the flow is dropped (below); at depth 4 no boundary is read at all;
+- a multipart part at depth 4, or at or beyond ``MAX_DEPTH``, opens a fifth level whether its
+  boundary is valid or not, and the flow is dropped (below); at depth 4 no boundary is read at all;
 - any other part, a multipart part below both limits with an invalid boundary included, has a
   plain body.
 
@@ -223,7 +227,7 @@ against the tagged data is free: a descriptor can leave before or after the beat
    * - 17
      - the part's header section ended
    * - 31:18
-     - part index within its multipart
+     - part index within its multipart, modulo 2\ :sup:`14`
    * - 55:32
      - start offset: the byte after the delimiter that opened the part
    * - 79:56
@@ -245,7 +249,9 @@ Dropped and idle flows
 
 A dropped flow passes the rest of its current packet, up to and including the beat with
 ``s_axis_tlast``, with the dropped tag set, and then discards every beat it receives until a beat
-with ``s_axis_tuser[0]``. Its open parts get no descriptors; the DROP descriptor is the last one of
+with ``s_axis_tuser[0]``. An abort (``s_axis_tuser[1]``) does not end a drop, and the flow stays
+dropped until a message start. The tags of its passed beats show the depth at the drop, with header
+and encoding 0. Its open parts get no descriptors; the DROP descriptor is the last one of
 the message. ``DROPS`` counts each drop.
 
 A flow is idle after reset and after an abort. An idle flow passes its beats with the idle tag and
@@ -304,17 +310,19 @@ Addresses are byte addresses of 32-bit registers. A read of an address that is n
      - ``MAX_DEPTH``
      - read, write
      - 4
-     - bits 2:0, deepest push allowed (1 to 4); a write of another value is ignored
+     - bits 2:0, deepest push allowed (1 to 4); a write whose 32-bit data is not 1 to 4 is ignored
    * - 0x08
      - ``MAX_BOUNDARY``
      - read, write
      - 70
-     - bits 6:0, longest boundary accepted (1 to 70); a write of another value is ignored
+     - bits 6:0, longest boundary accepted (1 to 70); a write whose 32-bit data is not 1 to 70 is
+       ignored
    * - 0x0C
      - ``DESC_LEVEL``
      - read
      - 0
-     - bits 8:0, descriptors waiting in the descriptor buffer, output register included
+     - bits 8:0, descriptors waiting in the descriptor buffer, output registers included. The
+       buffer holds 256 descriptors in its memory and up to three more in its output registers.
    * - 0x10
      - ``BEATS``
      - read, write clears
@@ -346,17 +354,19 @@ Addresses are byte addresses of 32-bit registers. A read of an address that is n
      - 0
      - beats passed through the match stage again (performance only)
 
-Counters are 32 bits wide and wrap. A write to a counter clears it whatever the data. When a clear
-and an increment meet in one cycle, the counter takes the increment alone, so no event is lost.
-A limit written while traffic flows takes effect within a few cycles; whether an event in those
-cycles sees the old or the new limit is free.
+A write to ``ID`` or ``DESC_LEVEL`` is ignored. Counters are 32 bits wide and wrap. A write to a
+counter clears it whatever the data. When a clear and an increment meet in one cycle, the counter
+takes the increment alone, so no event is lost. A header end in a beat accepted after the write's
+``reg_ack`` rises sees the new limit, while one in a beat accepted before may see either.
 
 Register transfers use four phases on ``reg_clk``. You raise ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable, and hold them until ``reg_ack`` is 1. ``reg_rdata`` is valid
 while ``reg_ack`` is 1 (for a write it is 0). You then lower ``reg_req``, and the block lowers
-``reg_ack``. Raise the next request only after ``reg_ack`` is 0. A transfer takes about ten
-``reg_clk`` cycles, because the request and the acknowledge each cross to the other clock through
-a two-stage synchronizer and the registers live in the ``clk`` domain. ``reg_ack`` is a register
+``reg_ack``. Raise the next request only after ``reg_ack`` is 0. The request and the acknowledge
+each cross to the other clock through a two-stage synchronizer, and the registers live in the
+``clk`` domain. At the rated clocks ``reg_ack`` rises on the fifth ``reg_clk`` edge after
+``reg_req`` rises, and falls on the fifth edge after it falls. A synchronizer whose first stage
+misses a change adds one cycle of its own clock. ``reg_ack`` is a register
 output and never rises without a pending request.
 
 Resets
@@ -391,10 +401,12 @@ has ended.
 The synchronized reset rises on the second ``clk`` edge after ``rst_n`` falls and falls on the
 second edge after it rises. Registers are cleared from the third edge after the fall and run from
 the third edge after the rise, so ``s_axis_tready`` is 0 in at least the first two cycles after
-release. Beats and descriptors inside the block when ``rst_n`` is applied are lost, and outputs
-that were stalled drop ``tvalid``, which the downstream blocks must tolerate in reset. The 16 cycles
-cover the two-stage synchronizer, one cycle of reset for every register, and three ``reg_clk``
-cycles (12 ns), so the register port is sure to see the core reset.
+release. With both outputs ready it rises on the second edge after release, or on the third when the
+synchronizer's first stage misses the release, so a waiting beat is taken within four cycles. Beats
+and descriptors inside the block when ``rst_n`` is applied are lost, and outputs that were stalled
+drop ``tvalid``, which the downstream blocks must tolerate in reset. The 16 cycles cover the
+two-stage synchronizer, one cycle of reset for every register, and three ``reg_clk`` cycles (12 ns),
+so the register port is sure to see the core reset.
 
 While the ``clk`` domain is in reset, a register request stays pending with ``reg_ack`` at 0, and
 it is served with the reset values once the reset ends. If ``rst_n`` falls during a transfer
@@ -409,6 +421,11 @@ compare within five cycles of the beat's entry, where the beat enters when it is
 queue with every beat of the previous flow issued, and each event causes the beats behind it to be
 searched again. ``s_axis_tready`` falls when the queue or the egress buffer could otherwise
 overflow, and with both outputs ready it stays high except for these short waits.
+
+With both outputs ready and nothing queued ahead, a beat leaves ``m_axis`` 8 cycles after its
+``s_axis`` handshake. A flow switch adds up to three cycles, and each event in the beat (a
+delimiter or the end of a header section) adds three. A beat that switches the flow and holds two
+events therefore leaves after 17 cycles.
 
 The sustained workload, which the throughput limit is measured on, is:
 
@@ -436,14 +453,14 @@ revision drops it. Everything above holds for the second revision except what th
 states. ``ID`` reads 0x4D42_5302 in the second revision, so software tells the two apart by bits
 7:0 of ``ID``.
 
-At the end of a header section at depth *d*, a multipart part at depth 4 or at ``MAX_DEPTH`` is
-made opaque instead of being dropped. Its boundary is not pushed, the depth stays *d*, and the
-current and parent boundaries (*B*\ :sub:`d` and *B*\ :sub:`d-1`) stay the ones that are searched.
-The part has a plain body, searched for those two boundaries as any plain body is. Nothing in it
-is read as a header section or as a delimiter of its own boundary, so a multipart nested inside an
-opaque part, a sixth level included, is content. The end of the header section gives no
-descriptor. A boundary that is empty or too long still counts in ``OVERSIZE`` below depth 4, as in
-the first revision, and at depth 4 no boundary is read.
+At the end of a header section at depth *d*, a multipart part at depth 4, or at or beyond
+``MAX_DEPTH``, is made opaque instead of being dropped. Its boundary is not pushed, the depth stays
+*d*, and the current and parent boundaries (*B*\ :sub:`d` and *B*\ :sub:`d-1`) stay the ones that
+are searched. The part has a plain body, searched for those two boundaries as any plain body is.
+Nothing in it is read as a header section or as a delimiter of its own boundary, so a multipart
+nested inside an opaque part, a sixth level included, is content. The end of the header section
+gives no descriptor. A boundary that is empty or too long still counts in ``OVERSIZE`` below depth
+4, as in the first revision, and at depth 4 no boundary is read.
 
 The second revision never drops a flow. The DROP kind (4) never appears in a descriptor, tag bit
 30 is always 0, and every accepted beat leaves on ``m_axis``. While a part is opaque the tags show
