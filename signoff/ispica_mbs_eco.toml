@@ -25,7 +25,7 @@ layers = ["V7", "M8", "V8", "M9"]
 except = ["*u_tracker*opaque*", "*u_tracker*count_flow*", "*u_tracker*descriptor_data[16]*", "*u_reg_file*opaque_seen*",
           "*u_reg_file*opaque_flow*", "*u_tracker*dropped*", "*u_tracker*discard*", "*u_tracker*descriptor_data[12]*",
           "*u_tracker*beat_tags[30]*", "*u_resolver*act_flags[1]*",
-          "*u_resolver*c_last*", "*u_resolver*m_last*"]
+          "u_resolver.c_last$_DFF_P_", "u_resolver.m_last$_DFF_P_"]
 reason = "the revision adds the tracker's opaque flag, descriptor bit 16 (held at 0 before) and the flow registered for the drop count, and the register file's OPAQUE_FLOW bit and captured flow, each on an existing clock leaf of its own clock and in an existing scan chain; it drops the tracker's drop and discard flags, descriptor bit 12 and tag bit 30, and the resolver's act_flags bit 1 and the two registers that the revision no longer reads (c_last and m_last), which the ECO takes out of their chains"
 
 [[mode]]
