@@ -125,11 +125,12 @@ ifneq ($(ECO_ROUTED),)
 endif
 
 # The held route reads held wires as fixed shapes, and the router checks neither the end-of-line
-# nor the corner rules of a fixed shape against a new wire. Sign-off's routing check found 9 such
-# markers on run 17b (eco/route_markers_1.txt). For each list in turn, every net within 0.5 um of
-# a marker is routed again with the rest held, the first from the rounds' result (5_4_eco). Such a pass reroutes whole nets, and run 17c's list left 11 markers at 5 new places,
-# so the lists' result is settled with every signal net in the router's hands (eco-settle) before
-# fill and GDS.
+# nor the corner rules of a fixed shape against a new wire. Markers of this kind that sign-off's
+# routing check finds on a layout are listed by make eco-marker-list (eco/route_markers_N.txt).
+# For each list in turn, every net within 0.5 um of a marker is routed again with the rest held,
+# the first from the rounds' result (5_4_eco). Such a pass reroutes whole nets, so the result is
+# settled with every signal net in the router's hands (eco-settle) before fill and GDS. A list
+# belongs to the layout it was taken from, and a new layout starts without one.
 ECO_MARKER_LISTS = $(sort $(wildcard eco/route_markers_*.txt))
 ECO_MARKER_REPORT = $(ECO_REPORTS)/5_5_route_markers.rpt
 # Stage that the first list starts from; 5_route resumes after lists already applied
@@ -162,7 +163,7 @@ eco-finish:
 # the router reads the whole block with its full rule set and repairs only at its markers. When it
 # stops at a pin it cannot reach from the existing wiring (DRT-1231), that pin's net is routed again
 # from its guides in the next try; ECO_SETTLE_TRIES caps the tries.
-ECO_SETTLE_INPUT ?= 5_route
+ECO_SETTLE_INPUT ?= $(if $(ECO_MARKER_LISTS),5_route,$(ECO_MARKER_START))
 ECO_SETTLE_OUTPUT ?= 5_route
 ECO_SETTLE_ITERS ?= 30
 ECO_SETTLE_TRIES ?= 6
