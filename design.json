@@ -57,13 +57,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed",
+      "+test=directed,pop_last_lane",
       "+test=drop",
       "+test=abort",
       "+test=switch",
       "+test=backpressure",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core,reset_read",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=random +seed=11",

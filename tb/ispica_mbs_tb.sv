@@ -19,6 +19,7 @@ module ispica_mbs_tb;
 
   localparam int COUNTERS = 5;
   localparam int MAX_ERRORS = 12;
+  localparam real REG_PERIOD_NS = 4.0;
 
   // Ports
   logic         clk;
@@ -106,8 +107,21 @@ module ispica_mbs_tb;
     PHASE_RELEASING
   } phase_t;
 
+  // What the beat after a last-lane pop holds
+  typedef enum int {
+    FOLLOW_OPEN_ON_POP,
+    FOLLOW_CLOSE_ON_POP,
+    FOLLOW_PARENT_ON_POP,
+    FOLLOW_STALE_LINE,
+    FOLLOW_HEADER,
+    FOLLOW_STALE_HEADER
+  } pop_follow_t;
+
   // Run state
   bit          ready_to_run = 0;
+  string       run_name;
+  string       test_names[$];
+  int          test_position;
   string       test_name;
   int          seed;
   real         period_ns;
@@ -147,6 +161,12 @@ module ispica_mbs_tb;
   longint         tag_errors;
   longint         data_errors;
   longint         descriptor_errors;
+  longint         test_first_beat;
+  longint         test_first_descriptor;
+
+  // Descriptors of watched flows as they left on m_desc
+  bit             watched_flow[128];
+  logic [127:0]   watched_descriptors[$];
 
   // Port cycles of the beats of a timing case
   bit           timing_watch;
@@ -168,6 +188,7 @@ module ispica_mbs_tb;
   int     reg_edges;
   bit     reg_busy;
   bit     reg_abandon;
+  realtime ack_rise_time;
 
   // Register knowledge
   longint unsigned clear_low[COUNTERS];
@@ -356,6 +377,7 @@ module ispica_mbs_tb;
   function automatic void compare_descriptor();
     logic [127:0] wanted;
     left_descriptors++;
+    if (watched_flow[m_desc_tdata[6:0]]) watched_descriptors.push_back(m_desc_tdata);
     if (expected_descriptors.size() == 0) begin
       fail($sformatf("descriptor on m_desc that no event explains: %s", describe_descriptor(m_desc_tdata)));
       return;
@@ -457,6 +479,9 @@ module ispica_mbs_tb;
       end
     end
   endfunction
+
+  // Last rise of reg_ack
+  always @(posedge reg_ack) ack_rise_time = $realtime;
 
   // Register acknowledge rules
   initial begin
@@ -779,13 +804,27 @@ module ispica_mbs_tb;
       while (core_phase != PHASE_RUN) @(negedge clk);
     endtask
 
-    // Power-up: both resets from time 0
+    // Power-up: both resets from time 0. A later test of the run goes on from the state the
+    // test before it left, with the ports back at their defaults.
     static task start(longint budget, int default_seed);
-      cycle_budget = budget;
+      cycle_budget = cycle + budget;
       if (!$value$plusargs("seed=%d", seed)) seed = default_seed;
       rng = new(seed);
       port_rng = new(seed + 7919);
+      test_first_beat = compared_beats;
+      test_first_descriptor = compared_descriptors;
       $display("test %s seed %0d period %0.3f ns budget %0d cycles", test_name, seed, period_ns, budget);
+      if (test_position > 0) begin
+        progress_step = 0;
+        gap_percent = 0;
+        data_ready_percent = 100;
+        descriptor_ready_percent = 100;
+        garbage_lanes = 0;
+        quiet = 1;
+      end else power_up();
+    endtask
+
+    static task power_up();
       repeat (24) @(negedge clk);
       #0.2 set_port_reset(1'b1);
       @(negedge clk);
@@ -808,11 +847,14 @@ module ispica_mbs_tb;
       read_all_counters();
       reg_read_check(ADDR_DESC_LEVEL, value);
       clocks(50);
-      check(compared_beats >= minimum_beats,
-            $sformatf("only %0d beats compared, the test needs %0d", compared_beats, minimum_beats));
-      check(compared_descriptors >= minimum_descriptors,
-            $sformatf("only %0d descriptors compared, the test needs %0d", compared_descriptors, minimum_descriptors));
-      report();
+      check(compared_beats - test_first_beat >= minimum_beats,
+            $sformatf("only %0d beats compared, the test needs %0d", compared_beats - test_first_beat, minimum_beats));
+      check(compared_descriptors - test_first_descriptor >= minimum_descriptors,
+            $sformatf("only %0d descriptors compared, the test needs %0d", compared_descriptors - test_first_descriptor,
+                      minimum_descriptors));
+      if (test_position + 1 < test_names.size())
+        $display("test %s done at cycle %0d, %0d errors so far", test_name, cycle, errors);
+      else report();
     endtask
 
     static task report();
@@ -825,7 +867,7 @@ module ispica_mbs_tb;
         $display("summary: %0d errors, %0d in tags, %0d in beat data, %0d in descriptors", errors, tag_errors,
                  data_errors, descriptor_errors);
       $display("FIGURE cycles %0d", cycle);
-      if (errors > 0) $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+      if (errors > 0) $display("BENCH FAIL %s: %0d errors, first: %s", run_name, errors, first_error);
       else $display("BENCH PASS");
       $finish;
     endtask
@@ -1597,6 +1639,336 @@ module ispica_mbs_tb;
       long_boundaries(69);
 
       finish(300, 150);
+    endtask
+
+    // Descriptor worked out by hand, with the message sequence left at 0
+    static function logic [127:0] hand_descriptor(int id, int level, int kind, bit pushed, bit header_done,
+                                                  int index, int start, int body, int end_offset);
+      logic [127:0] d = '0;
+      d[6:0] = id[6:0];
+      d[9:7] = level[2:0];
+      d[12:10] = kind[2:0];
+      d[15] = pushed;
+      d[17] = header_done;
+      d[31:18] = index[13:0];
+      d[55:32] = start[23:0];
+      d[79:56] = body[23:0];
+      d[103:80] = end_offset[23:0];
+      return d;
+    endfunction
+
+    // Fields that differ, all but the message sequence
+    static function string field_differences(logic [127:0] got, logic [127:0] wanted);
+      int low[11] = '{0, 7, 10, 13, 15, 16, 17, 18, 32, 56, 80};
+      int width[11] = '{7, 3, 3, 2, 1, 1, 1, 14, 24, 24, 24};
+      string names[11] = '{"flow", "level", "kind", "encoding", "pushed", "opaque", "header ended", "index",
+                           "start", "body", "end"};
+      string text = "";
+      for (int i = 0; i < 11; i++) begin
+        logic [127:0] mask = (128'd1 << width[i]) - 1;
+        logic [127:0] got_field = (got >> low[i]) & mask;
+        logic [127:0] wanted_field = (wanted >> low[i]) & mask;
+        if (got_field !== wanted_field)
+          text = {text, $sformatf(" %s %0d, expected %0d;", names[i], got_field, wanted_field)};
+      end
+      if (got[127:120] !== 8'h00) text = {text, $sformatf(" bits 127:120 %h, expected 0;", got[127:120])};
+      return text;
+    endfunction
+
+    // Compare descriptors with hand-worked ones field by field
+    static function void expect_hand(string name, string source, logic [127:0] found[$], logic [127:0] wanted[$]);
+      if (found.size() != wanted.size()) begin
+        fail($sformatf("%s: %s gives %0d descriptors, %0d worked out by hand", name, source, found.size(),
+                       wanted.size()));
+        foreach (found[i]) $display("  got      %s", describe_descriptor(found[i]));
+        foreach (wanted[i]) $display("  expected %s", describe_descriptor(wanted[i]));
+        return;
+      end
+      foreach (wanted[i]) begin
+        string differences = field_differences(found[i], wanted[i]);
+        if (differences != "")
+          fail($sformatf("%s: %s descriptor %0d (%s):%s", name, source, i, describe_descriptor(found[i]), differences));
+      end
+    endfunction
+
+    // Descriptors of one flow that have left on m_desc
+    static function void left_for_flow(int id, ref logic [127:0] found[$]);
+      foreach (watched_descriptors[i]) if (watched_descriptors[i][6:0] == id) found.push_back(watched_descriptors[i]);
+    endfunction
+
+    // Fail a case whose text does not hold the bytes its offsets were worked out for
+    static function bit text_at(string name, mime_text text, int offset, string bytes);
+      for (int i = 0; i < bytes.len(); i++)
+        if (offset + i >= text.size() || text.data[offset + i] != bytes[i]) begin
+          fail($sformatf("%s: the message differs from its layout at offset %0d", name, offset + i));
+          return 0;
+        end
+      return 1;
+    endfunction
+
+    // Padding header line, then a multipart per boundary whose first delimiter has its own CR LF
+    static function mime_text padded_nesting(string boundaries[$]);
+      mime_text text = new();
+      text.line("X:xxxxxxxxxx");
+      foreach (boundaries[i]) begin
+        text.line({"Content-Type: multipart/mixed; boundary=", boundaries[i]});
+        text.crlf();
+        text.open_delimiter(boundaries[i]);
+      end
+      text.crlf();
+      return text;
+    endfunction
+
+    // Let a case's beats and descriptors leave. Descriptors that the block never gives are errors,
+    // and they are dropped so that the next case is compared from a clean start.
+    static task settle(string name);
+      wait_sent();
+      last_transfer_cycle = cycle;
+      while ((expected_beats.size() > 0 || expected_descriptors.size() > 0) && cycle - last_transfer_cycle < 400)
+        @(negedge clk);
+      clocks(120);
+      if (expected_descriptors.size() > 0) begin
+        fail($sformatf("%s: %0d descriptors never left on m_desc, first %s", name, expected_descriptors.size(),
+                       describe_descriptor(expected_descriptors[0])));
+        expected_descriptors.delete();
+      end
+      quiet = 1;
+    endtask
+
+    // Send one flow's message in one packet and compare the model and m_desc with the hand-worked descriptors
+    static task hand_case(string name, int id, mime_text text, logic [127:0] wanted[$]);
+      flow_stream stream = new(id);
+      logic [127:0] found[$];
+      model_descriptors(id, text, found);
+      expect_hand(name, "the model", found, wanted);
+      watched_flow[id] = 1;
+      stream.add(text.data, 1, 0);
+      send(stream.beats);
+      settle(name);
+      found.delete();
+      left_for_flow(id, found);
+      expect_hand(name, "m_desc", found, wanted);
+    endtask
+
+    // Message at the given depth whose parent delimiter ends in a chosen lane, the last valid one of
+    // its beat. The beat before ends in CR LF --, a prefix state that must not outlive the pop.
+    static function mime_text last_lane_pop(string prefix, int depth, bit close, int lane, pop_follow_t follow,
+                                            output int beat_start, output int pop_end);
+      string boundaries[$];
+      string delimiter;
+      string pushed = {prefix, "h"};
+      int level;
+      bit in_header;
+      mime_text text;
+      for (int i = 1; i <= depth; i++) boundaries.push_back($sformatf("%s%0d", prefix, i));
+      text = nested_boundaries(boundaries);
+
+      // fill the beat before the pop
+      text.add("body");
+      while ((text.size() + 4) % 16 != 0) text.add("q");
+      text.add("\r\n--");
+      beat_start = text.size();
+
+      // end the parent delimiter in the lane
+      delimiter = {"\r\n--", boundaries[depth - 2], close ? "--" : "\r\n"};
+      while (text.size() - beat_start + delimiter.len() < lane + 1) text.add("z");
+      text.add(delimiter);
+      pop_end = text.size();
+      level = close ? depth - 2 : depth - 1;
+      in_header = !close;
+
+      // start the beat after the pop
+      case (follow)
+        FOLLOW_OPEN_ON_POP: text.line({"--", boundaries[level - 1]});
+        FOLLOW_CLOSE_ON_POP: begin
+          text.add({"--", boundaries[level - 1], "--"});
+          level--;
+          in_header = 0;
+        end
+        FOLLOW_PARENT_ON_POP: begin
+          text.line({"--", boundaries[level - 2]});
+          level--;
+        end
+        FOLLOW_STALE_LINE: text.line(boundaries[level - 1]);
+        default: begin
+          if (follow == FOLLOW_STALE_HEADER) text.line(boundaries[level - 1]);
+          text.line({"Content-Type: multipart/mixed; boundary=", pushed});
+          text.crlf();
+          text.line({"--", pushed});
+          text.line("Content-Transfer-Encoding: base64");
+          text.crlf();
+          text.add("aGVsbG8=");
+          text.open_delimiter(pushed);
+          text.crlf();
+          text.add("z");
+          text.close_delimiter(pushed);
+          in_header = 0;
+        end
+      endcase
+
+      // end the part header, then close every open level
+      if (in_header) text.crlf();
+      text.add("tail");
+      for (int i = level; i >= 1; i--) text.close_delimiter(boundaries[i - 1]);
+      return text;
+    endfunction
+
+    // Rules that a last-lane pop case must meet, worked out from its layout
+    static function void pop_facts(string name, string source, logic [127:0] found[$], int depth, int pop_end,
+                                   int boundary_length, pop_follow_t follow);
+      bit parent_seen = 0;
+      bit part_ended = 0;
+      bit part_pushed = 0;
+      bit pushed_closed = 0;
+      foreach (found[i]) begin
+        logic [127:0] d = found[i];
+        if (d[9:7] == depth && d[12:10] == KIND_PARENT && d[103:80] == pop_end - boundary_length - 6)
+          parent_seen = 1;
+        if (d[9:7] == depth - 1 && d[55:32] == pop_end && d[17] == 0 && d[103:80] == pop_end - 2)
+          part_ended = 1;
+        if (d[9:7] == depth - 1 && d[55:32] == pop_end && d[15] == 1) part_pushed = 1;
+        if (d[9:7] == depth && d[12:10] == KIND_CLOSE && d[55:32] > pop_end) pushed_closed = 1;
+        if (d[103:80] == pop_end - 4)
+          fail($sformatf("%s: %s ends a part at offset %0d, as if the CR LF -- that ends the beat before the pop began a delimiter with the beat after it: %s",
+                         name, source, pop_end - 4, describe_descriptor(d)));
+      end
+      check(parent_seen, $sformatf("%s: %s has no PARENT at level %0d ending at offset %0d", name, source, depth,
+                                   pop_end - boundary_length - 6));
+      if (follow inside {FOLLOW_OPEN_ON_POP, FOLLOW_CLOSE_ON_POP, FOLLOW_PARENT_ON_POP})
+        check(part_ended, $sformatf("%s: %s does not end the part that starts at offset %0d at the delimiter that begins on the pop's CR LF (offset %0d)",
+                                    name, source, pop_end, pop_end - 2));
+      if (follow inside {FOLLOW_HEADER, FOLLOW_STALE_HEADER})
+        check(part_pushed && pushed_closed,
+              $sformatf("%s: %s does not push the part that starts at offset %0d and close its multipart at level %0d",
+                        name, source, pop_end, depth));
+    endfunction
+
+    static function string follow_name(pop_follow_t follow);
+      case (follow)
+        FOLLOW_OPEN_ON_POP: return "open delimiter on the pop's CR LF";
+        FOLLOW_CLOSE_ON_POP: return "close delimiter on the pop's CR LF";
+        FOLLOW_PARENT_ON_POP: return "parent delimiter on the pop's CR LF";
+        FOLLOW_STALE_LINE: return "boundary line after CR LF --";
+        FOLLOW_HEADER: return "part header that pushes";
+        default: return "part header that pushes, after a boundary line";
+      endcase
+    endfunction
+
+    // One last-lane pop case. Packing 0 keeps the next beat in the packet, 1 starts the next packet
+    // with it, 2 also puts another flow's packet in between.
+    static task last_lane_case(int id, string prefix, int depth, bit close, int lane, pop_follow_t follow,
+                               int packing);
+      string packings[3] = '{"same packet", "next packet", "after another flow's packet"};
+      string kinds[2] = '{"open", "close"};
+      string name = $sformatf("depth %0d %s pop in lane %0d, %s, %s", depth, kinds[close], lane, follow_name(follow),
+                              packings[packing]);
+      flow_stream stream = new(id);
+      flow_stream other = new(id ^ 64);
+      beat_t beats[$];
+      logic [127:0] found[$];
+      int breaks[$];
+      int cuts[$];
+      int beat_start;
+      int pop_end;
+      int offset = 0;
+      bit pop_beat = 0;
+      mime_text text = last_lane_pop(prefix, depth, close, lane, follow, beat_start, pop_end);
+      $display("pop_last_lane: %s", name);
+
+      // cut the beats and packets at the pop
+      if (lane < 15) breaks.push_back(pop_end);
+      if (packing > 0) cuts.push_back(pop_end);
+      stream.add_cut(text.data, 1, 0, breaks, cuts, 1);
+      foreach (stream.beats[i]) begin
+        offset += keep_count(stream.beats[i].keep);
+        if (offset == pop_end && keep_count(stream.beats[i].keep) == lane + 1) pop_beat = 1;
+      end
+      check(pop_beat && beat_start % 16 == 0,
+            $sformatf("%s: no beat from offset %0d ends in lane %0d at the pop", name, beat_start, lane));
+
+      // check the model, then the block
+      model_descriptors(id, text, found);
+      pop_facts(name, "the model", found, depth, pop_end, prefix.len() + 1, follow);
+      stream.take_packet(beats);
+      if (packing == 2) begin
+        mime_text filler = simple_message();
+        other.add(filler.data, 1, 0);
+        other.take_packet(beats);
+      end
+      while (!stream.done()) stream.take_packet(beats);
+      watched_flow[id] = 1;
+      send(beats);
+      settle(name);
+      found.delete();
+      left_for_flow(id, found);
+      pop_facts(name, "m_desc", found, depth, pop_end, prefix.len() + 1, follow);
+    endtask
+
+    // Parent delimiters whose pop lies in the last valid lane of a beat
+    static task test_pop_last_lane();
+      mime_text text;
+      logic [127:0] wanted[$];
+      start(30000, 14);
+
+      $display("pop_last_lane: case A, a delimiter that begins on the CR LF of a pop in lane 15");
+      text = padded_nesting('{"P", "b"});
+      text.add("q");
+      text.open_delimiter("P");
+      text.line("--P");
+      text.crlf();
+      text.add("z");
+      text.close_delimiter("P");
+      if (text_at("case A", text, 121, "\r\n--P\r\n--P\r\n\r\nz\r\n--P--")) begin
+        wanted = '{hand_descriptor(40, 2, KIND_PARENT, 0, 1, 0, 118, 120, 121),
+                   hand_descriptor(40, 1, KIND_DELIM, 1, 1, 0, 66, 111, 121),
+                   hand_descriptor(40, 1, KIND_DELIM, 0, 0, 1, 128, 126, 126),
+                   hand_descriptor(40, 1, KIND_CLOSE, 0, 1, 2, 133, 135, 136)};
+        hand_case("case A", 40, text, wanted);
+      end
+
+      $display("pop_last_lane: case B, CR LF -- ends the beat before a pop in lane 15");
+      text = padded_nesting('{"P", "b"});
+      text.add("qqqq\r\n--zz\r\nqqqqq");
+      text.open_delimiter("P");
+      text.line("P");
+      text.crlf();
+      text.add("z");
+      text.close_delimiter("P");
+      if (text_at("case B", text, 120, "qqqq\r\n--zz\r\nqqqqq\r\n--P\r\nP\r\n\r\nz\r\n--P--")) begin
+        wanted = '{hand_descriptor(41, 2, KIND_PARENT, 0, 1, 0, 118, 120, 137),
+                   hand_descriptor(41, 1, KIND_DELIM, 1, 1, 0, 66, 111, 137),
+                   hand_descriptor(41, 1, KIND_CLOSE, 0, 1, 1, 144, 149, 150)};
+        hand_case("case B", 41, text, wanted);
+      end
+
+      $display("pop_last_lane: case C, close of the parent in lane 15 at depth 3");
+      text = padded_nesting('{"A", "B", "c"});
+      text.add("\r\n--zz\r\nqqqqq");
+      text.close_delimiter("B");
+      text.line("A");
+      text.add("epilogue");
+      text.close_delimiter("A");
+      if (text_at("case C", text, 172, "\r\n--zz\r\nqqqqq\r\n--B--A\r\nepilogue\r\n--A--")) begin
+        wanted = '{hand_descriptor(42, 3, KIND_PARENT, 0, 1, 0, 170, 172, 185),
+                   hand_descriptor(42, 2, KIND_CLOSE, 1, 1, 0, 118, 163, 185),
+                   hand_descriptor(42, 1, KIND_CLOSE, 1, 1, 0, 66, 111, 203)};
+        hand_case("case C", 42, text, wanted);
+      end
+
+      $display("pop_last_lane: depths 2 to 4, open and close, full and partial beats, packet and flow edges");
+      last_lane_case(43, "Ka", 3, 0, 15, FOLLOW_PARENT_ON_POP, 0);
+      last_lane_case(44, "Kb", 4, 0, 11, FOLLOW_CLOSE_ON_POP, 0);
+      last_lane_case(45, "Kc", 4, 1, 15, FOLLOW_STALE_LINE, 1);
+      last_lane_case(46, "Kd", 2, 0, 15, FOLLOW_OPEN_ON_POP, 1);
+      last_lane_case(47, "Ke", 3, 0, 12, FOLLOW_STALE_LINE, 2);
+      last_lane_case(48, "Kf", 4, 0, 15, FOLLOW_PARENT_ON_POP, 2);
+      last_lane_case(49, "Kg", 3, 1, 10, FOLLOW_STALE_LINE, 2);
+      last_lane_case(50, "Kh", 2, 0, 15, FOLLOW_HEADER, 0);
+      last_lane_case(51, "Ki", 3, 0, 13, FOLLOW_STALE_HEADER, 1);
+      last_lane_case(52, "Kj", 4, 0, 15, FOLLOW_HEADER, 2);
+      last_lane_case(53, "Kk", 2, 0, 9, FOLLOW_STALE_LINE, 1);
+      last_lane_case(54, "Kl", 4, 1, 12, FOLLOW_STALE_LINE, 0);
+      finish(150, 60);
     endtask
 
     // Fifth levels and MAX_DEPTH
@@ -2461,6 +2833,105 @@ module ispica_mbs_tb;
       finish(200, 50);
     endtask
 
+    // Read MAX_DEPTH with rst_n falling a number of clk cycles after reg_req rises
+    static task read_across_reset(int steps, output logic [31:0] value, output bit done,
+                                  output realtime request_time, output realtime fall_time,
+                                  output realtime release_time);
+      snapshot_t at_request;
+      snapshot_t at_ack;
+      logic [31:0] read_value;
+      bit read_done;
+      realtime requested;
+      realtime fell;
+      realtime released;
+      fork
+        reg_transfer(0, ADDR_MAX_DEPTH, '0, read_value, read_done, at_request, at_ack);
+        begin
+          wait (reg_req === 1'b1);
+          requested = $realtime;
+          repeat (steps) @(negedge clk);
+          #0.2 set_core_reset(1'b0);
+          fell = $realtime;
+          repeat (16) @(negedge clk);
+          #0.2 set_core_reset(1'b1);
+
+          // the synchronized reset falls on the second clk edge after rst_n rises
+          repeat (2) @(posedge clk);
+          released = $realtime;
+        end
+      join
+      value = read_value;
+      done = read_done;
+      request_time = requested;
+      fall_time = fell;
+      release_time = released;
+    endtask
+
+    // Core resets swept over a read of a limit that holds other than its reset value
+    static task test_reset_read();
+      logic [31:0] value;
+      bit done;
+      realtime request_time;
+      realtime fall_time;
+      realtime release_time;
+      realtime ack_time;
+      realtime latency;
+      int steps;
+      int served_before = 0;
+      int served_after = 0;
+      start(30000, 15);
+
+      $display("reset_read: plain read of MAX_DEPTH 2");
+      reg_write(ADDR_MAX_DEPTH, 2);
+      fork
+        reg_expect(ADDR_MAX_DEPTH, 2, "MAX_DEPTH after a write");
+        begin
+          wait (reg_req === 1'b1);
+          request_time = $realtime;
+        end
+      join
+      latency = ack_rise_time - request_time;
+      steps = int'((latency + 3 * REG_PERIOD_NS) / period_ns) + 1;
+      if (steps * period_ns < 8 * REG_PERIOD_NS) steps = int'(8 * REG_PERIOD_NS / period_ns) + 1;
+      $display("reset_read: reg_ack %0.3f ns after reg_req; rst_n falls from 0 to %0d clk cycles after it", latency,
+               steps - 1);
+
+      for (int step = 0; step < steps; step++) begin
+        string when;
+
+        // set the limit away from its reset value
+        reg_write(ADDR_MAX_DEPTH, 2);
+        reg_expect(ADDR_MAX_DEPTH, 2, "MAX_DEPTH before the core reset");
+
+        read_across_reset(step, value, done, request_time, fall_time, release_time);
+        ack_time = ack_rise_time;
+        wait_core_run();
+        when = $sformatf("rst_n low %0.3f to %0.3f ns after reg_req, reset released at %0.3f ns, reg_ack at %0.3f ns",
+                         fall_time - request_time, fall_time - request_time + 16 * period_ns,
+                         release_time - request_time, ack_time - request_time);
+        $display("reset_read: step %0d: MAX_DEPTH reads %h, %s", step, value, when);
+        if (!done) fail($sformatf("read of MAX_DEPTH abandoned with a core reset at step %0d", step));
+        else if (ack_time <= request_time) fail($sformatf("no rise of reg_ack for the read at step %0d", step));
+        else if (value === 32'd2) begin
+          served_before++;
+          check(ack_time < release_time,
+                $sformatf("MAX_DEPTH reads 2 from an acknowledge after the core reset that set it to 4 (%s)", when));
+        end else if (value === 32'd4) begin
+          served_after++;
+          check(ack_time > release_time,
+                $sformatf("MAX_DEPTH reads its reset value 4 from an acknowledge that rose before the core reset was released (%s)",
+                          when));
+        end else fail($sformatf("MAX_DEPTH reads %h across a core reset, expected 2 or 4 (%s)", value, when));
+        reg_expect(ADDR_MAX_DEPTH, 4, "MAX_DEPTH after the core reset");
+      end
+
+      $display("reset_read: %0d reads served before the reset, %0d after it", served_before, served_after);
+      check(served_before > 0 && served_after > 0,
+            $sformatf("the sweep served %0d reads before the reset and %0d after it, so it missed the access",
+                      served_before, served_after));
+      finish(0, 0);
+    endtask
+
     // Random MIME traffic, backpressure and register traffic
     static task test_random();
       random_generator generator;
@@ -2544,31 +3015,52 @@ module ispica_mbs_tb;
     tag_errors = 0;
     data_errors = 0;
     descriptor_errors = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!(test_name inside {"workload", "directed", "drop", "abort", "switch", "backpressure", "registers",
-                            "reset_core", "reset_reg", "reset_both", "random"})) begin
-      $display("BENCH FAIL unknown test %s", test_name);
-      $finish;
-    end
+    test_position = 0;
+    test_first_beat = 0;
+    test_first_descriptor = 0;
+    foreach (watched_flow[i]) watched_flow[i] = 0;
+    ack_rise_time = 0;
+
+    // one test, or several separated by commas that run one after another
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    test_name = "";
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        test_names.push_back(test_name);
+        test_name = "";
+      end else test_name = {test_name, string'(run_name[i])};
+    foreach (test_names[i])
+      if (!(test_names[i] inside {"workload", "directed", "drop", "abort", "switch", "backpressure", "registers",
+                                  "reset_core", "reset_reg", "reset_both", "random", "pop_last_lane",
+                                  "reset_read"})) begin
+        $display("BENCH FAIL unknown test %s", test_names[i]);
+        $finish;
+      end
     ready_to_run = 1;
   end
 
-  // Run the chosen test
+  // Run the chosen tests
   initial begin
     wait (ready_to_run);
-    case (test_name)
-      "workload": procedures::test_workload();
-      "directed": procedures::test_directed();
-      "drop": procedures::test_drop();
-      "abort": procedures::test_abort();
-      "switch": procedures::test_switch();
-      "backpressure": procedures::test_backpressure();
-      "registers": procedures::test_registers();
-      "reset_core": procedures::test_reset(1, 0);
-      "reset_reg": procedures::test_reset(0, 1);
-      "reset_both": procedures::test_reset(1, 1);
-      "random": procedures::test_random();
-    endcase
+    foreach (test_names[i]) begin
+      test_position = i;
+      test_name = test_names[i];
+      case (test_name)
+        "workload": procedures::test_workload();
+        "directed": procedures::test_directed();
+        "drop": procedures::test_drop();
+        "abort": procedures::test_abort();
+        "switch": procedures::test_switch();
+        "backpressure": procedures::test_backpressure();
+        "registers": procedures::test_registers();
+        "reset_core": procedures::test_reset(1, 0);
+        "reset_reg": procedures::test_reset(0, 1);
+        "reset_both": procedures::test_reset(1, 1);
+        "random": procedures::test_random();
+        "pop_last_lane": procedures::test_pop_last_lane();
+        "reset_read": procedures::test_reset_read();
+      endcase
+    end
   end
 
 endmodule
