@@ -6,7 +6,8 @@ error cases and at mode changes, and against its timing, area and power budgets.
 failing case that showed the fault, its severity, the fix, and the test or run that covers it.
 Bench runs are named by their plusargs (for example ``test=switch``). Rows 1 to 12 come from the
 first review of the plan, rows 13 to 18 from a second reading of the plan and the requirements,
-and rows 19 to 24 from the first routed block (runs 6 and 7).
+and rows 19 to 24 from the first routed block (runs 6 and 7). Row 49 is a fault found in the
+frozen RTL after sign-off, mended at the RTL freeze of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +81,13 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
      - A core reset during a register read clears the acknowledge and the held data while
        ``reg_clk`` captures them.
      - medium
-     - Held data has no reset. The core reset state crosses to ``reg_clk`` through a two-stage
-       synchronizer, and while it is set ``reg_ack`` stays 0 and the request stays pending.
-     - Bench run ``test=reset_core`` (``rst_n`` in each cycle of a transfer)
+     - Held data has no reset, and its clock gate is shut in reset, so it changes only at an
+       access. The core reset state crosses to ``reg_clk`` through a two-stage synchronizer, and
+       while it is set ``reg_ack`` stays 0 and the request stays pending. An acknowledge raised
+       before the reset acts returns the value at the access.
+     - Bench runs ``test=reset_core`` (``rst_n`` in each cycle of a transfer) and
+       ``test=reset_read`` (``rst_n`` at each ``clk`` cycle from the request to 34 cycles after
+       it, during a read of a limit away from its reset value)
    * - 9
      - A valid flop behind a closed clock gate misses the synchronous reset, so
        ``m_desc_tvalid`` stays 1 after reset.
@@ -446,3 +451,17 @@ and rows 19 to 24 from the first routed block (runs 6 and 7).
        move, no cell moved. On run 18's layout 41 moves of at most 0.9 um each gave 762 to 763.
      - Run 19 (runs/run19_spread_and_chains.rst): ``make check-targets`` (chain balance and
        trace) and ``make scan-shift`` on the late change
+   * - 49
+     - A parent's delimiter whose pop ends in the last valid lane of a beat leaves the pending
+       pass after it without lanes, as the beat's last pass. That pass kept the prefix state it
+       started from, so the next beat began with the prefix state of the beat's start. A
+       delimiter beginning on the pop's own CR LF was missed, and a CR LF ``--`` that ended an
+       earlier beat joined the next beat's bytes into a false delimiter.
+     - high
+     - Every pass takes the prefix state at its last lane from its own bytes, a pending pass
+       included. The pop clears the bank carries, and the header classifier's carry is set by the
+       action itself, so only the prefix carry was affected.
+     - Bench run ``test=directed,pop_last_lane``: three cases worked by hand and twelve variants
+       (depths 2 to 4, open and close, lane 15 and partial beats, the next beat in the same
+       packet, the next packet or after another flow), three of them pushing a new boundary
+       right after the pop

@@ -853,10 +853,15 @@ wire for a path between flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit feec426 (``rtl/`` and ``macro/``). It replaces the freeze at 9a3dbfe,
-which runs 4 to 7 were built from, for three reasons found on the routed block of run 6: the
-egress buffer of 10 entries no longer covered its credit loop (design review, row 19), no register
-group was clock gated although the plan calls for gates (row 20), and the part state read from
-slice B's stack group crossed the block in one cycle, the worst setup path at -115 ps (row 21).
-The synthesis of this netlist has 92,765 cells. A later RTL change needs a reason from a report, a
-review finding or a failing test, and is recorded in runs/ with it.
+The RTL is frozen at commit 53b565e (``rtl/`` and ``macro/``). It replaces the freeze at feec426 for
+two faults that the layouts of runs 14 to 19 carry. A parent's delimiter whose pop ends in the last
+valid lane of a beat left the next beat with the prefix state of the beat's start, so a delimiter
+that begins on the pop's own CR LF was missed, and a CR LF ``--`` from an earlier beat could join
+the next beat's bytes into a false delimiter (design review, row 49). A core reset during a register
+read reloaded the held read data while ``reg_clk`` could still sample it (row 8). The freeze at
+feec426 had replaced the one at 9a3dbfe, which runs 4 to 7 were built from, for three reasons found
+on the routed block of run 6: the egress buffer of 10 entries no longer covered its credit loop (row
+19), no register group was clock gated although the plan calls for gates (row 20), and the part
+state read from slice B's stack group crossed the block in one cycle, the worst setup path at -115
+ps (row 21). The synthesis of this netlist has 93,007 cells (run 20). A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in runs/ with it.
