@@ -441,7 +441,7 @@ index 64824ce..9f02ead 100644
      active,
      level,
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
-index 42dec22..1471a85 100644
+index cd7104a..3c624d8 100644
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -14,13 +14,14 @@ module reg_file (
@@ -513,7 +513,7 @@ index 42dec22..1471a85 100644
          for (int i = 0; i < COUNTERS; i++) begin
            if (request_address_held == ADDRESS_COUNTER_FIRST + 8'(4 * i)) begin
 diff --git a/tb/ispica_mbs_tb.sv b/tb/ispica_mbs_tb.sv
-index b962557..d993967 100644
+index 07168e8..396c181 100644
 --- a/tb/ispica_mbs_tb.sv
 +++ b/tb/ispica_mbs_tb.sv
 @@ -16,6 +16,7 @@ module ispica_mbs_tb;
@@ -524,7 +524,7 @@ index b962557..d993967 100644
  
    localparam int COUNTERS = 5;
    localparam int MAX_ERRORS = 12;
-@@ -1717,6 +1718,348 @@ module ispica_mbs_tb;
+@@ -2089,6 +2090,348 @@ module ispica_mbs_tb;
        finish(100, 15);
      endtask
  
@@ -873,7 +873,7 @@ index b962557..d993967 100644
      // Aborts at every depth
      static task test_abort();
        mime_text text;
-@@ -2501,6 +2844,7 @@ module ispica_mbs_tb;
+@@ -2972,6 +3315,7 @@ module ispica_mbs_tb;
      errors = 0;
      first_error = "";
      model = new();
@@ -881,23 +881,23 @@ index b962557..d993967 100644
      rng = new(1);
      port_rng = new(2);
      presenting = 0;
-@@ -2546,7 +2890,7 @@ module ispica_mbs_tb;
-     descriptor_errors = 0;
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     if (!(test_name inside {"workload", "directed", "drop", "abort", "switch", "backpressure", "registers",
--                            "reset_core", "reset_reg", "reset_both", "random"})) begin
-+                            "reset_core", "reset_reg", "reset_both", "random", "opaque"})) begin
-       $display("BENCH FAIL unknown test %s", test_name);
-       $finish;
+@@ -3032,7 +3376,7 @@ module ispica_mbs_tb;
+     foreach (test_names[i])
+       if (!(test_names[i] inside {"workload", "directed", "drop", "abort", "switch", "backpressure", "registers",
+                                   "reset_core", "reset_reg", "reset_both", "random", "pop_last_lane",
+-                                  "reset_read"})) begin
++                                  "reset_read", "opaque"})) begin
+         $display("BENCH FAIL unknown test %s", test_names[i]);
+         $finish;
+       end
+@@ -3059,6 +3403,7 @@ module ispica_mbs_tb;
+         "random": procedures::test_random();
+         "pop_last_lane": procedures::test_pop_last_lane();
+         "reset_read": procedures::test_reset_read();
++        "opaque": procedures::test_opaque();
+       endcase
      end
-@@ -2568,6 +2912,7 @@ module ispica_mbs_tb;
-       "reset_reg": procedures::test_reset(0, 1);
-       "reset_both": procedures::test_reset(1, 1);
-       "random": procedures::test_random();
-+      "opaque": procedures::test_opaque();
-     endcase
    end
- 
 diff --git a/tb/reset_unknown_tb.sv b/tb/reset_unknown_tb.sv
 index ac2953b..9aa806c 100644
 --- a/tb/reset_unknown_tb.sv
