@@ -27,6 +27,9 @@ switch $step {
     }
     repair {
         load_routed_design [expr {$previous == 0 ? "5_4_eco_start.odb" : "5_4_eco_$previous.odb"}]
+        # The flow's stages each bar the cells in DONT_USE_CELLS, and a script run alone bars nothing,
+        # so without this the repair took HB1xp67 as a 110 um repeater and HB4xp67 for hold (run 20)
+        set_dont_use $::env(DONT_USE_CELLS)
     }
     route {
         load_design 5_4_eco_${round}_grt.odb 5_route.sdc
