@@ -260,6 +260,18 @@ timing are estimates.
      - +10.1 both (sign-off, FF)
      - none (base: run 15's route; late change: held route, then the settle)
      - 0 router-rule markers, 0 deck markers, both
+   * - 20 base: the RTL freeze at 53b565e laid out anew, ``make layout NUM_CORES=12``; the timing
+       ECO's repair with the dont-use list (efdda0c) (runs/run20_rtl_mend.rst)
+     - 53b565e
+     - GDS and full ``signoff run --record`` of the base: SIGNOFF PASS (28); every own check passes; the
+       late change not laid out
+     - 93,007
+     - 14,038 (sign-off's cell area)
+     - +11.9 (sign-off, SS)
+     - 0.0
+     - +9.9 (sign-off, FF)
+     - none (GRT); detailed route 42,662 to 0 in seven iterations
+     - 0 router-rule markers, 0 deck markers
 
 Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png, the late change's run 18 runs/layout_run18_late_change.png and run 19 runs/layout_run19_late_change.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
