@@ -91,7 +91,8 @@ Not run
 -------
 
 The late change was not laid out on this base, so its sign-off, the frozen check with the exact
-``c_last`` and ``m_last`` names, its own checks and the views of both revisions are open. The
+``c_last`` and ``m_last`` names, its own checks and its views are open. The base's views were built
+with the ``--record`` run's parasitics (``make views``), and ``make check-views`` passed 19 of 19. The
 revision's tree and bench pass on 53b565e (16 of 16).
 
 ``make compare-timing`` on the base: the flow's 100 worst setup endpoints at SS lie within 1.8 ps
