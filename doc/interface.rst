@@ -401,8 +401,9 @@ has ended.
 The synchronized reset rises on the second ``clk`` edge after ``rst_n`` falls and falls on the
 second edge after it rises. Registers are cleared from the third edge after the fall and run from
 the third edge after the rise, so ``s_axis_tready`` is 0 in at least the first two cycles after
-release. With both outputs ready it rises on the second edge after release, or on the third when the
-synchronizer's first stage misses the release, so a waiting beat is taken within four cycles. Beats
+release. With both outputs ready it rises on the third edge after release, or on the fourth when the
+synchronizer's first stage misses the release, so a waiting beat is taken on the fourth or fifth
+edge. Beats
 and descriptors inside the block when ``rst_n`` is applied are lost, and outputs that were stalled
 drop ``tvalid``, which the downstream blocks must tolerate in reset. The 16 cycles cover the
 two-stage synchronizer, one cycle of reset for every register, and three ``reg_clk`` cycles (12 ns),
@@ -423,9 +424,10 @@ searched again. ``s_axis_tready`` falls when the queue or the egress buffer coul
 overflow, and with both outputs ready it stays high except for these short waits.
 
 With both outputs ready and nothing queued ahead, a beat leaves ``m_axis`` 8 cycles after its
-``s_axis`` handshake. A flow switch adds up to three cycles, and each event in the beat (a
-delimiter or the end of a header section) adds three. A beat that switches the flow and holds two
-events therefore leaves after 17 cycles.
+``s_axis`` handshake. A flow switch adds up to three cycles. Each event in the beat (a delimiter or
+the end of a header section) that has valid lanes after it adds three, and a parent's delimiter
+six. An event in the beat's last valid lane adds nothing to its own beat. A beat that switches the
+flow and holds two events with lanes after them therefore leaves within 17 cycles.
 
 The sustained workload, which the throughput limit is measured on, is:
 
