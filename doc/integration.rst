@@ -180,23 +180,8 @@ and 1.5 mW for each of the six other memories.
      - drop inside the block (limit 3%)
      - run
    * - worse of ``VDD`` and ``VSS``
-     - 2.44%
-     - run 6 (sign-off ``ir``)
-   * - worse of ``VDD`` and ``VSS``
-     - 2.43% (``VSS``; ``VDD`` 2.14%), 17 mV at a context memory
-     - run 10 (sign-off ``ir``), base revision
-   * - worse of ``VDD`` and ``VSS``
-     - 2.43%, 17.0 mV
-     - run 14b (sign-off ``ir``), base revision
-   * - worse of ``VDD`` and ``VSS``
-     - 2.43% (``VSS``; ``VDD`` 2.14%), 17.0 mV at a context memory
-     - run 16 (sign-off ``ir``), base revision, signed off
-   * - worse of ``VDD`` and ``VSS``
-     - 2.43% (``VSS``; ``VDD`` 2.14%), 17.0 mV at a context memory
-     - run 18 (sign-off ``ir``), eco revision, signed off
-   * - worse of ``VDD`` and ``VSS``
      - 2.43% (``VSS``; ``VDD`` 2.14%), 17 mV at a context memory, in each revision
-     - run 19 (sign-off ``ir``), base and eco revisions, signed off
+     - runs 20 (base) and 21 (eco), sign-off ``ir``
 
 Clocks
 ------
@@ -220,65 +205,26 @@ the port registers, from the clock pin through the block's own tree, at each cor
      - run
    * - ``clk``
      - 943 ps (1.06 GHz), 10 ns in shift
-     - 361 / 271 / 221
-     - 498 / 395 / 338
-     - run 6 (sign-off ``clocks``)
+     - 376.2 / 282.7 / 230.7
+     - 409.1 / 305.3 / 247.5 (``u_ingress/g_entry[4].data[115]``); every port register within
+       32.9 ps of the mean at SS, 22.5 at TT and 16.8 at FF
+     - run 20 (sign-off ``clocks``), base revision, signed off
    * - ``clk``
      - 943 ps
-     - 371.6 / 281.5 / 231.2
-     - 409.2 / 314.6 / 261.2
-     - run 10 (sign-off ``clocks``), base revision
-   * - ``clk``
-     - 943 ps
-     - 359.2 / 272.8 / -- (sign-off); m_axis group 384.2 at SS, 230.1 at FF (``make check-targets``)
-     - 446.7 / 334.0 / 270.5, on the one late register ``u_egress/egress_release``; the others
-       within 47 ps of the mean
-     - run 14b (sign-off ``clocks``), base revision, not signed off
-   * - ``clk``
-     - 943 ps
-     - 359.0 / 272.7 / 225.5 (sign-off); m_axis group 384.2 at SS, 230.0 at FF
-       (``make check-targets``)
-     - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``), 240.8 at FF (``make check-targets``);
-       every port register within 38.4 ps of the mean at SS
-     - run 16 (sign-off ``clocks``), base revision, signed off
-   * - ``clk``
-     - 943 ps
-     - 359.2 / 272.9 / 225.6 (sign-off)
-     - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``); every port register within 38.2 ps
-       of the mean at SS, 23.8 at TT and 16.2 at FF
-     - run 18 (sign-off ``clocks``), eco revision, signed off
-   * - ``clk``
-     - 943 ps
-     - 359.0 / 272.7 / 225.5 (sign-off); m_axis group 384.3 at SS, 230.0 at FF
-       (``make check-targets``), its registers 356.4 to 397.4 ps at SS
-     - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``), 240.8 at FF (``make check-targets``);
-       every port register within 38.4 ps of the mean at SS, 24.0 at TT and 16.4 at FF
-     - run 19 (sign-off ``clocks``), base revision, signed off
-   * - ``clk``
-     - 943 ps
-     - 359.2 / 272.9 / 225.7 (sign-off); m_axis group 356.5 to 397.4 ps at SS
-       (``make check-targets``)
-     - 397.4 / 296.7 at SS / TT (``u_egress/pair[1][130]``); every port register within 38.2 ps
-       of the mean at SS, 23.8 at TT and 16.3 at FF
-     - run 19 (sign-off ``clocks``), eco revision, signed off
+     - 376.5 / 282.9 / 230.8
+     - 409.8 / 305.8 / 248.0 (the same register); within 33.3, 22.8 and 17.1 ps of the mean
+     - run 21 (sign-off ``clocks``), eco revision, signed off
    * - ``reg_clk``
      - 4.0 ns, 10 ns in shift
-     - 75.8 / 53.8 / 42.2
-     - 77.1 / 55.0 / 43.4 (FF from ``make check-targets``)
-     - run 10 (sign-off ``clocks``), base revision
+     - 75.1 / 53.6 / 42.3
+     - every port register within 1.4 ps of the mean
+     - run 20 (sign-off ``clocks``), base revision
 
-In run 6 the port registers of one group lay up to 137 ps apart against the 47 ps allowed. In run
-10, with the own trunk, every ``clk`` port register lies within 37.6 ps of the mean at SS (47.15
-allowed). Run 14b puts one m_axis port register 87.5 ps after the mean at SS; the fix at the tree
-(README) moves it back into its group. Run 16 is the signed-off base revision: every ``clk`` port
-register lies within 38.4 ps of the mean at SS, 24.0 at TT and 16.4 at FF (47.15 allowed); these
-were the figures to balance to. Run 19 is the signed-off base revision now: its port spread step
-slowed one pad buffer of the tap that clocks four descriptor output control registers, so that the
-``m_axis`` group lies within 41.0 ps at SS (the plan's 47 ps between the registers of one group);
-sign-off's figures from the mean are those of run 16 (38.4, 24.0 and 16.4 ps), and these are the
-figures to balance to. The eco revision's clock tree is the base's (sign-off's ``frozen`` check),
-and its arrivals differ from the base's by less than 1 ps. ``make check-targets TARGETS_DB=...`` on the routed database
-measures insertion and spread at the port registers for each group.
+Every ``clk`` port register lies within 47.15 ps of the mean at each corner, which the port budgets
+below allow for, and these are the figures to balance to. The eco revision's clock tree is the
+base's (sign-off's ``frozen`` check), and its arrivals differ from the base's by less than 1 ps.
+``make check-targets TARGETS_DB=...`` on the routed database measures insertion and spread at the
+port registers for each group.
 
 Port budgets
 ------------
@@ -354,10 +300,10 @@ Scan chains
 -----------
 
 The block has 16 chains, stitched by location after placement and again by clock leaf after the
-tree. Chains 0 to 14 are on ``clk`` and hold 762 flops each, and chain 15 is on ``reg_clk`` with 82
-flops (base revision, run 14's chain report). In the eco revision chains 0 to 9 hold 763 flops and
-chains 10 to 14 hold 762, since the late change balances the chains again after its new flops
-(run 19, ``make check-targets``). They shift at 100 MHz with ``scan_en`` at
+tree. Chains 0 to 14 are on ``clk`` and hold 761 or 762 flops each, and chain 15 is on ``reg_clk``
+with 82 flops (base revision, run 20). In the eco revision chains 0 to 7 hold 763 flops and chains
+8 to 14 hold 762, since the late change balances the chains again after its new flops (run 21,
+``make check-targets``). They shift at 100 MHz with ``scan_en`` at
 1. Every scan flop has only an inverting output, so each bit arrives at ``scan_out`` inverted once
 for every stage it passed. The flow writes each chain's order to ``scan_chains.txt`` in the
 revision's reports.
@@ -372,7 +318,7 @@ revision's reports.
    * - 0 to 14
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 762 (eco: 763 in chains 0 to 9)
+     - 761 or 762 (eco: 763 in chains 0 to 7, 762 in 8 to 14)
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``reg_clk``
@@ -404,8 +350,8 @@ The eco revision adds or moves at most 500 cells of the base layout. Its macros,
 and clock tree are those of base, so its LEF matches base's. Its netlist, Liberty, SPEF and GDS are
 its own, so take every view from one revision's folder.
 
-Both revisions are signed off on run 19: base (``signoff run --release``: SIGNOFF PASS, 29
-checks) and eco (``--release``: SIGNOFF PASS, 30 checks, the ``frozen`` check among them), and the
-views of each pass ``make check-views``. The eco revision's 17 new flops join the chains of nearby
-flops, and the chains are then balanced again, so its ``clk`` chains hold 762 to 763 flops where
-base's hold 762 each; take the chain lengths from the revision's own chain report.
+Both revisions of the RTL frozen at 53b565e are signed off: base on run 20 and eco on run 21
+(``signoff run --record``: SIGNOFF PASS, 28 and 29 checks, the eco's ``frozen`` check among them),
+and the views of each pass ``make check-views``. The eco revision's 17 new flops join the chains of
+nearby flops, and the chains are then balanced again, so its ``clk`` chains hold 762 to 763 flops
+where base's hold 761 to 762; take the chain lengths from the revision's own chain report.

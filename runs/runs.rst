@@ -272,8 +272,20 @@ timing are estimates.
      - +9.9 (sign-off, FF)
      - none (GRT); detailed route 42,662 to 0 in seven iterations
      - 0 router-rule markers, 0 deck markers
+   * - 21 late change on run 20's base: ``make eco-synth``, ``make eco-layout NUM_CORES=12``
+       (runs/run21_late_change.rst)
+     - 53b565e with eco/late_change.patch
+     - GDS and full ``signoff run --record`` of the late change: SIGNOFF PASS (29); every own check
+       passes; 238 cells added or moved, 30 resized, 112 removed
+     - 92,979
+     - 14,051 (sign-off's cell area)
+     - +12.1 (sign-off, SS)
+     - 0.0
+     - +10.3 (sign-off, FF)
+     - none (held route, then the settle)
+     - 0 router-rule markers, 0 deck markers
 
-Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png, the late change's run 18 runs/layout_run18_late_change.png and run 19 runs/layout_run19_late_change.png. The routed layout is runs/layout_routed.png and the final routing
+Runs 6, 7, 10, 12 and 14 are routed; run 10's picture is runs/layout_run10_routed.png, run 12's runs/layout_run12_routed.png, run 14b's runs/layout_run14_routed.png, run 15's runs/layout_run15_routed.png, run 16's runs/layout_run16_routed.png, run 20's runs/layout_run20_routed.png, the late change's run 18 runs/layout_run18_late_change.png, run 19 runs/layout_run19_late_change.png and run 21 runs/layout_run21_late_change.png. The routed layout is runs/layout_routed.png and the final routing
 congestion of run 6 runs/congestion_routed.png; run06_signoff.txt, run06_worst_paths.txt and
 run07_signoff.txt hold the sign-off lines that the records quote.
 
