@@ -119,5 +119,15 @@ Not run
 -------
 
 ``make signoff`` from a clean checkout was not run: it rebuilds the base (about four hours at 12
-threads) before the late change. The ``--release`` runs of either revision on run 20's and 21's
-databases were not made.
+threads) before the late change.
+
+Release runs
+------------
+
+After this record and its figures were committed (76ef708), both revisions ran ``signoff run
+--release`` side by side at 7 jobs each, each with its own ``--out``:
+
+- base, on run 20's 6_final: **SIGNOFF PASS**, 29 passed, the record among them
+  (runs/run20_release_base.txt);
+- late change, on run 21's 6_final: **SIGNOFF PASS**, 30 passed, the record and ``frozen`` among
+  them (runs/run21_release_eco.txt).

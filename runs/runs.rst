@@ -263,8 +263,8 @@ timing are estimates.
    * - 20 base: the RTL freeze at 53b565e laid out anew, ``make layout NUM_CORES=12``; the timing
        ECO's repair with the dont-use list (efdda0c) (runs/run20_rtl_mend.rst)
      - 53b565e
-     - GDS and full ``signoff run --record`` of the base: SIGNOFF PASS (28); every own check passes; the
-       late change not laid out
+     - GDS and full ``signoff run --record`` of the base: SIGNOFF PASS (28), ``--release`` SIGNOFF
+       PASS (29); every own check passes; the late change in run 21
      - 93,007
      - 14,038 (sign-off's cell area)
      - +11.9 (sign-off, SS)
@@ -275,8 +275,8 @@ timing are estimates.
    * - 21 late change on run 20's base: ``make eco-synth``, ``make eco-layout NUM_CORES=12``
        (runs/run21_late_change.rst)
      - 53b565e with eco/late_change.patch
-     - GDS and full ``signoff run --record`` of the late change: SIGNOFF PASS (29); every own check
-       passes; 238 cells added or moved, 30 resized, 112 removed
+     - GDS and full ``signoff run --record`` of the late change: SIGNOFF PASS (29), ``--release``
+       SIGNOFF PASS (30); every own check passes; 238 cells added or moved, 30 resized, 112 removed
      - 92,979
      - 14,051 (sign-off's cell area)
      - +12.1 (sign-off, SS)
